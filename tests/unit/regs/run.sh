@@ -3,14 +3,13 @@ set -e
 cd "$(dirname "$0")/../../.."
 
 build=build/regs/unit
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   --top-module chest_regs_tb -Mdir $build \
   rtl/chest_pkg.sv rtl/chest_sync.sv rtl/chest_reset_sync.sv rtl/chest_clock_gate.sv \
   rtl/chest_regs_port.sv rtl/chest_regs_core.sv rtl/chest_regs.sv \
-  $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  tests/unit/common/ICGx1_ASAP7_75t_L.sv \
   tests/unit/regs/chest_regs_tb.sv > $build.log 2>&1 || { tail -30 $build.log; exit 1; }
 
 status=0
