@@ -1,0 +1,174 @@
+Floorplan
+=========
+
+The block is a rectangle of 1.4 to 1 with its long side west to east. The data enters on the west, crosses the
+middle band of the block from west to east and leaves on the east. The sixteen profile macros form two rows along
+the north and south edges, and the fitter's read mux collects their words in the channels between them.
+
+Outline
+-------
+
+The core is sized from the synthesized area of cells and macros at 56% utilization. ``flow/size_core.py`` reads
+the area report of the synthesis and prints the die and core boxes, which we copy into ``flow/config.mk`` and
+freeze with the RTL. The core keeps 1.08 um (four rows) from the die on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells and macros, first synthesis
+     - 32,262 um2 (macros 14,009 um2)
+   * - Die
+     - 286.524 x 204.660 um
+   * - Core
+     - 284.364 x 202.500 um
+   * - Utilization at the floorplan
+     - 56.4%
+
+Macros
+------
+
+Each row runs west to east as a transform regfile, four pairs of profile macros and a reorder buffer. The pins of
+every macro are on one edge, so the two macros of a pair face each other across one channel (MY on the west, R0 on
+the east), and neighbouring pairs meet back to back. The read mux takes a pair's word in its channel, which then
+holds both pin walls of that pair, the hold buffers and the first register level. This differs from a row of
+back-to-back pairs with pins facing outward, which would split every pair over two channels while the RTL selects
+within a pair first.
+
+The six channels of a row have equal width, 22.3 um at the current size: one per pair, one east of the regfile and
+one west of the reorder buffer. Macro bottom edges sit on the 0.048 um M4 track grid, so that every macro pin lies on
+a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+   * - profile, half 0, slots 0 to 7
+     - north row, flush with the north edge
+     - MY for even slots, R0 for odd slots
+   * - profile, half 1, slots 0 to 7
+     - south row, flush with the south edge
+     - MY for even slots, R0 for odd slots
+   * - fakeregfile_128x64
+     - north-west corner
+     - MY, pins east
+   * - fakeregfile_64x64
+     - south-west corner
+     - MY, pins east
+   * - reorder buffer 0
+     - north-east corner
+     - R0, pins west
+   * - reorder buffer 1
+     - south-east corner
+     - R0, pins west
+   * - track store
+     - centre of the block
+     - R0, pins west toward the fitter
+
+The middle band between the rows holds, west to east, the intake and transform, the detector, the fitter around the
+track store, the association region, reconstruction and reorder. The register block and the descriptor intake sit at
+the south centre, above the south row and close to their pins.
+
+Association region
+------------------
+
+The association unit keeps its hierarchy in synthesis and is placed in an exclusive region east of the track store.
+``flow/regions.tcl`` sizes the region so that the unit's cells fill 60% of it, which leaves room for the revision B
+change. It keeps 2.16 um from the macros and spans the middle band.
+
+Pins
+----
+
+Pins are placed on fixed slots in ordered groups by ``flow/floorplan.tcl``. South pins use M5, which passes over the
+south row, on slots clear of the M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Pins
+     - Placement
+   * - west
+     - M4
+     - est_*
+     - centred on the middle band, 0.48 um apart
+   * - east
+     - M4
+     - rec_*
+     - centred on the middle band, 0.48 um apart
+   * - south
+     - M5
+     - desc_*, rst_core_n, clk_core, clk_reg, rst_reg_n, scan_en, test_mode, reg_*
+     - one group west to east, clk_core at the centre, 0.24 um slots
+   * - south
+     - M5
+     - scan_in[i], scan_out[i]
+     - at the foot of chain i's strip; chain 15 east of the register port
+
+Power grid
+----------
+
+The grid is one pattern over cells and macros. The SRAMs' supply pins run on M4, and the M5 straps above them take
+them with V4 vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 12.0
+   * - M9
+     - vertical
+     - 1.6
+     - 12.0
+
+V6 cuts are placed 0.078 um apart and V8 cuts 0.114 um apart, as the rule deck requires. The SoC feeds the block
+through 16 um bumps with each rail on a 50 um grid, VSS offset by half a pitch in both directions and the array
+centred on the block. ``flow/bump_sources.tcl`` writes the feed points for static IR drop: every M9 strap of a pad's
+net under the pad gets points at the pad's centre and 6 um to either side.
+
+Signals route on M2 to M7. M8 and M9 carry only the grid.
+
+Scan
+----
+
+After the floorplan, every DFFHQN becomes the SDFH of the same drive and Vt under the same name, with SE on scan_en.
+A register whose D input comes from a register of the other clock is a synchronizer's first stage and stays a plain
+flop, so that its output feeds only the second stage. The two reset synchronizers use flops with asynchronous reset,
+which have no scan version.
+
+After global placement the scan flops of clk_core are cut into 15 strips of equal count from west to east and those
+of clk_reg into one. Each chain climbs the west half of its strip and returns down the east half, so both of its ends
+are at the south edge near its ports. SDFH has only QN, so the data inverts at every stage.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed database and ``flow/config.mk`` to the outline, utilization, macro
+places and orientations, keep-outs, the association region, pin sides and layers, the chains and the routing layers.
+``scripts/check_vt.py`` holds the cells to at most 25% SLVT, with flops and clock cells in LVT.

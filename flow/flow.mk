@@ -1,0 +1,54 @@
+# ORFS STAGES
+# Included by the top Makefile. Every stage writes its database under build/flow/results/asap7/chest/base.
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/chest/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/chest/base
+NUM_CORES ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-finish flow-ci flow-size flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-place:
+	$(ORFS) place
+
+flow-cts:
+	$(ORFS) cts
+
+flow-route:
+	$(ORFS) route
+
+flow-finish:
+	$(ORFS) finish
+
+# Core size from the synthesized netlist, printed for config.mk
+flow-size: flow-synth
+	python3 flow/size_core.py $(FLOW_WORK)/reports/asap7/chest/base/synth_stat.txt
+
+# CI: through global placement, then constraints, macros, supplies, floorplan and scan
+flow-ci:
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks
+	! sed -n '/ci_checks: SDC BEGIN/,/ci_checks: SDC END/p' $(FLOW_LOGS)/ci_checks.log | grep -E 'WARNING|ERROR'
+	! grep 'ci_checks: FAIL' $(FLOW_LOGS)/ci_checks.log
+	grep -q 'ci_checks: pass' $(FLOW_LOGS)/ci_checks.log
+	openroad -python -exit -no_init scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk global
+	openroad -python -exit -no_init scripts/check_vt.py $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+# One stage or step again without checking what it depends on, such as flow-do-floorplan or flow-do-3_3_place_gp
+flow-do-%:
+	$(ORFS) do-$*

@@ -1,0 +1,27 @@
+# GRID PATTERN
+# Shared by the power grid and the pin placer, which keeps south pins off the M5 straps. Lengths in microns, offsets
+# from the core's lower left corner.
+set grid_m5_width 0.12
+set grid_m5_spacing 0.072
+set grid_m5_pitch 5.4
+set grid_m5_offset 0.3
+
+set grid_m6_width 0.288
+set grid_m6_spacing 0.096
+set grid_m6_pitch 5.4
+set grid_m6_offset 0.513
+
+set grid_m7_width 0.544
+set grid_m7_spacing 0.544
+set grid_m7_pitch 10.8
+set grid_m7_offset 2.0
+
+set grid_m8_width 1.6
+set grid_m8_spacing 4.4
+set grid_m8_pitch 12.0
+set grid_m8_offset 3.0
+
+set grid_m9_width 1.6
+set grid_m9_spacing 4.4
+set grid_m9_pitch 12.0
+set grid_m9_offset 3.0

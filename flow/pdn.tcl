@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] grid.tcl]
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6 over cells and macros alike, and a mesh on M8 and M9 for the bumps, joined
+# to M6 through M7.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing -pitch $grid_m5_pitch \
+  -offset $grid_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -spacing $grid_m6_spacing -pitch $grid_m6_pitch \
+  -offset $grid_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing -pitch $grid_m7_pitch \
+  -offset $grid_m7_offset
+add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing $grid_m8_spacing -pitch $grid_m8_pitch \
+  -offset $grid_m8_offset
+add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing -pitch $grid_m9_pitch \
+  -offset $grid_m9_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The deck wants 45 nm between V6 cuts and pdngen puts them 34 nm apart; V8 arrays need a wider pitch too.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# The SRAMs' supply pins run on M4 under the core's M5 straps, which take them with V4.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid macros -layers {M4 M5}
