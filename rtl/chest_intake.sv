@@ -83,6 +83,7 @@ module chest_intake
   logic                        desc_pop;
   logic [3:0][DESC_W-1:0]      desc_entries;
   logic [3:0]                  desc_entry_valid;
+  logic [1:0]                  desc_head_pointer;
 
   chest_intake_queue #(
     .WIDTH (DESC_W),
@@ -97,7 +98,8 @@ module chest_intake
     .head_data   (desc_head),
     .pop         (desc_pop),
     .entries     (desc_entries),
-    .entry_valid (desc_entry_valid)
+    .entry_valid (desc_entry_valid),
+    .head_pointer (desc_head_pointer)
   );
 
   // STATE
@@ -151,7 +153,6 @@ module chest_intake
   logic [3:0] region_live;        // a live occasion writes this context's region
   logic [3:0] region_busy;        // ... and its fit has not ended
   logic [3:0] context_busy;       // descriptor or region context of an occasion whose fit has not ended
-  logic [3:0] queued_bundled;     // a bundled descriptor of this context waits in the queue
 
   always_comb begin
     region_live = '0;
@@ -169,13 +170,18 @@ module chest_intake
     end
   end
 
+  // Queue position of each context's next bundled descriptor, 4 when none waits
+  logic [3:0][2:0] next_use;
+
   always_comb begin
-    queued_bundled = '0;
-    for (int i = 0; i < 4; i++) begin
+    next_use = {4{3'd4}};
+    for (int position = 3; position >= 0; position--) begin
+      logic [1:0]        index;
       logic [DESC_W-1:0] entry;
-      entry = desc_entries[i];
-      if (desc_entry_valid[i] && entry[10]) begin
-        queued_bundled[entry[9:8]] = 1'b1;
+      index = desc_head_pointer + 2'(position);
+      entry = desc_entries[index];
+      if (desc_entry_valid[index] && entry[10]) begin
+        next_use[entry[9:8]] = 3'(position);
       end
     end
   end
@@ -200,26 +206,29 @@ module chest_intake
   end
 
   // SCRATCH REGION CHOICE
-  logic [3:0] scratch_first;
-  logic [3:0] scratch_any;
+  // The context whose next bundled occasion is furthest back in the queue is borrowed, so that occasion is not held
+  // behind the borrower's fit; ties go to the least recently borrowed.
   logic [3:0] scratch_set;
   logic [1:0] scratch_context;
 
-  assign scratch_first = ~region_live & ~queued_bundled;
-  assign scratch_any = ~region_live;
-  assign scratch_set = (scratch_first != '0) ? scratch_first : scratch_any;
+  assign scratch_set = ~region_live;
 
   always_comb begin
     scratch_context = 2'd0;
     for (int c = 0; c < 4; c++) begin
-      logic oldest;
-      oldest = scratch_set[c];
+      logic best;
+      best = scratch_set[c];
       for (int x = 0; x < 4; x++) begin
-        if (x != c && scratch_set[x] && borrow_rank[x] < borrow_rank[c]) begin
-          oldest = 1'b0;
+        if (x != c && scratch_set[x]) begin
+          if (next_use[x] > next_use[c]) begin
+            best = 1'b0;
+          end
+          if (next_use[x] == next_use[c] && borrow_rank[x] < borrow_rank[c]) begin
+            best = 1'b0;
+          end
         end
       end
-      if (oldest) begin
+      if (best) begin
         scratch_context = 2'(c);
       end
     end

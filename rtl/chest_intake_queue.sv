@@ -15,7 +15,8 @@ module chest_intake_queue #(
   input  logic                        pop,
 
   output logic [DEPTH-1:0][WIDTH-1:0] entries,
-  output logic [DEPTH-1:0]            entry_valid
+  output logic [DEPTH-1:0]            entry_valid,
+  output logic [$clog2(DEPTH)-1:0]    head_pointer
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -45,6 +46,7 @@ module chest_intake_queue #(
   logic             pop_taken;
 
   assign head_valid = count != '0;
+  assign head_pointer = read_pointer;
   assign head_data = entries[read_pointer];
   assign pop_taken = pop & head_valid;
 

@@ -107,8 +107,10 @@ starts.
 
 * A bundled descriptor, even if the occasion later turns out mismatched, writes (c, ring_pointer[c]) of its own context c.
 * Any other occasion borrows a scratch region (c', ring_pointer[c']). The candidates are the contexts that no live occasion
-  uses as its region context. Among them we prefer those whose bundled descriptor is not waiting in the descriptor queue,
-  and then take the least recently borrowed. The order of borrowing starts as 0, 1, 2, 3 after reset.
+  uses as its region context. Among them we take the one whose next bundled descriptor stands furthest back in the
+  descriptor queue (a context with none waiting counts as furthest), and then the least recently borrowed. The order of
+  borrowing starts as 0, 1, 2, 3 after reset. A bundled occasion then seldom waits behind the fit of an occasion that
+  borrowed its region.
 
 The scratch slot is the one that the context overwrites next, so borrowing it destroys nothing that a later fit reads. The
 choice depends on which occasions are live and which descriptors have arrived when the occasion starts, so it depends on
