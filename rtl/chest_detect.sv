@@ -264,6 +264,8 @@ module chest_detect
   end
 
   // NOISE SUMS
+  // The count covers the noise bins of frame 0 alone, so the sum over antennas divided by it is on the scale of the
+  // window power, which is also summed over antennas.
   // The low part adds in stage 5 and the high part, with the carry, in stage 6.
   logic [31:0]                  noise_power5;
   logic [SPLIT:0]               noise_low_sum;
@@ -288,7 +290,7 @@ module chest_detect
   always_ff @(posedge clk) begin
     if (stage5.start) begin
       noise_count <= '0;
-    end else if (stage5.noise) begin
+    end else if (stage5.noise && stage5.first) begin
       noise_count <= noise_count + 1'b1;
     end
   end

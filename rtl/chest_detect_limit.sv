@@ -18,7 +18,8 @@ module chest_detect_limit #(
 
   // A tap passes when power * 16 * count > threshold * sum, which for integers is
   // power > floor(threshold * sum / (16 * count)), so one division serves every tap.
-  // The sum is at most count * 2^31, so the quotient fits in LIMIT_W bits.
+  // The sum covers up to 8 frames and the count one frame, so the quotient can pass LIMIT_W bits. It then saturates,
+  // which changes no result, because no window power reaches 2^(LIMIT_W-1).
   localparam int PRODUCT_W = NOISE_SUM_W + 8;
   localparam int DIVISOR_W = NOISE_COUNT_W + 4;
   localparam int SPLIT = PRODUCT_W / 2;
@@ -143,6 +144,14 @@ module chest_detect_limit #(
     end
   end
 
+  logic overflow;
+
+  always_ff @(posedge data_clock) begin
+    if (resolve_high) begin
+      overflow <= (PRODUCT_W - SPLIT)'(high_sum[PRODUCT_W-SPLIT-1 -: HEAD_W]) >= (PRODUCT_W - SPLIT)'(divisor);
+    end
+  end
+
   always_ff @(posedge data_clock) begin
     if (resolve_low) begin
       low_carry <= low_sum[SPLIT];
@@ -156,6 +165,6 @@ module chest_detect_limit #(
     end
   end
 
-  assign limit = quotient;
+  assign limit = overflow ? '1 : quotient;
 
 endmodule

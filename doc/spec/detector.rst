@@ -96,7 +96,7 @@ exact.
      - sum of the power of the noise samples of those frames
      - 42 bits unsigned
    * - ``K``
-     - number of those noise samples, ``(224 - 2g)`` times the number of those frames
+     - number of noise bins in one frame, ``224 - 2g`` (counted in frame 0)
      - 11 bits unsigned
    * - threshold
      - ``occasion_table[occasion].threshold``, unsigned 4.4
@@ -120,8 +120,8 @@ after the last one without a gap.
 ``taps_count`` is the list length, 0 to ``TRACKS``. ``taps_bin[0]`` is the strongest tap, and the entries from
 ``taps_count`` up are 0. Because the test in step 2 is monotonic in ``P``, applying it before or after the selection in
 step 3 gives the same list. The hardware applies it first, in the form ``P[b] > floor(threshold * S / (16 * K))``,
-which is the same test for integers. The quotient takes one division per occasion, and the bound ``S <= K * 2^31``
-keeps it within 36 bits.
+which is the same test for integers. The quotient takes one division per occasion. It saturates at 36 bits, which
+changes no result because no window power reaches 2^35.
 
 Tap list handshake
 ------------------

@@ -29,14 +29,15 @@ def occasion_sums(frames):
     power = [0] * WINDOW
     noise_sum = 0
     noise_count = 0
-    for count, samples in frames:
+    for frame, (count, samples) in enumerate(frames):
         if count == 0:
             continue
         for b in range(WINDOW):
             power[b] += sample_power(samples[b])
         for b in range(WINDOW + width, POINTS - width):
             noise_sum += sample_power(samples[b])
-            noise_count += 1
+            if frame == 0:
+                noise_count += 1
     return power, noise_sum, noise_count, width
 
 

@@ -14,8 +14,7 @@ from chest_model import detect, fft  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 BUILD = os.path.join(ROOT, "build", "detect")
-FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-CELLS = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
+GATE_MODEL = os.path.join(ROOT, "tests", "unit", "common", "ICGx1_ASAP7_75t_L.sv")
 TRACKS = detect.TRACKS
 
 SOURCES = [
@@ -180,9 +179,7 @@ def build():
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "detect_tb", "-Mdir", os.path.join(BUILD, "obj")]
     command += [os.path.join(ROOT, source) for source in SOURCES]
-    command += [os.path.join(CELLS, "asap7sc7p5t_SEQ_RVT_TT_220101.v"),
-                os.path.join(CELLS, "asap7sc7p5t_INVBUF_RVT_TT_201020.v"),
-                os.path.join(HERE, "detect_tb.sv")]
+    command += [GATE_MODEL, os.path.join(HERE, "detect_tb.sv")]
     log = os.path.join(BUILD, "build.log")
     with open(log, "w") as out:
         result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
@@ -196,8 +193,7 @@ def reset_check():
     image = os.path.join(BUILD, "reset.vvp")
     command = ["iverilog", "-g2012", "-o", image, "-s", "detect_reset_tb"]
     command += [os.path.join(ROOT, source) for source in SOURCES]
-    command += [os.path.join(CELLS, "asap7sc7p5t_SEQ_RVT_TT_220101.v"),
-                os.path.join(HERE, "detect_reset_tb.sv")]
+    command += [GATE_MODEL, os.path.join(HERE, "detect_reset_tb.sv")]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode:
         print(result.stderr[-3000:])

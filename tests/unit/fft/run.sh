@@ -3,7 +3,6 @@ set -e
 cd "$(dirname "$0")/../../.."
 
 build=build/fft/unit
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p $build
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -16,7 +15,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   rtl/chest_fft_butterfly.sv rtl/chest_fft_delay.sv rtl/chest_fft_ram_delay.sv \
   rtl/chest_fft_twiddle.sv rtl/chest_fft_booth.sv rtl/chest_fft_compress.sv rtl/chest_fft_multiplier.sv \
   rtl/chest_fft_constant_rows.sv rtl/chest_fft_constant_multiplier.sv rtl/chest_fft_output.sv rtl/chest_fft.sv \
-  $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  tests/unit/common/ICGx1_ASAP7_75t_L.sv \
   tests/unit/fft/chest_fft_tb.sv > $build/build.log 2>&1 || { tail -30 $build/build.log; exit 1; }
 
 status=0
