@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below was worked as a concrete case
+through the plan, and the plan was changed as the third column says. A second round of cases, read from the plan and the
+requirements without running anything, came later and is listed after the first. The last column names the bench run, unit
+test or flow run that covers the case. Bench runs are those of the top-level testbench (``+test=NAME``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A non-bundled occasion tagged with a tracked context restarted that context's tracks and history. Following a bundled
+       occasion of the same context, it also wrote a profile slot that the bundled occasion's fit was still reading.
+     - serious
+     - Non-bundled occasions borrow a scratch region (the next slot to be overwritten of a context with no fit pending) and
+       touch no ring pointer, history or track. An occasion whose slot lies in a pending fit's window is held.
+     - ``workload`` (non-bundled occasions right after a bundled one of the same context)
+   * - 2
+     - At 1 PRB a single noise-free path spread over 43 bins. Half its energy was counted as noise, 25 bins passed the
+       threshold and all 16 taps went to the one path (reconstruction error -3.6 dB).
+     - serious
+     - Candidates are local maxima of the summed power, the noise floor leaves out a guard of 256/n_sc bins on each side of
+       the window, and gains are scaled by 256/n_sc. The resolution limit is stated in the specification.
+     - ``prb``; the model's reconstruction-error table at 1, 4, 8 and 40 PRB
+   * - 3
+     - The transform could not stall while both of its ends use valid/ready. With rec_ready low for about 40 cycles a forward
+       frame overwrote reorder bins not yet read. Waiting for a free buffer instead put the latency near 6,050 cycles.
+     - serious
+     - One stall enable covers the whole transform. It is raised when a reorder write would land on an unread bin or an
+       inverse frame lacks its next estimate.
+     - ``backpressure``; ``latency``
+   * - 4
+     - Long output backpressure stopped forward frames, so the next occasion's taps waited in the sorter while a third
+       occasion's inverse frames were summed over them. Stalling the transform instead would deadlock, because the forward
+       frames that release association pass through it.
+     - serious
+     - Taps move to a tap list that holds one occasion. The intake starts an occasion's inverse frames only after the forward
+       frames of the occasion two earlier have been issued, so no stall waits on a forward frame.
+     - ``backpressure`` (rec_ready low for more than two occasion periods)
+   * - 5
+     - After a core reset alone, or at power-up, stale or unknown track-store words were read as valid tracks, and control
+       outputs went unknown in four-state simulation.
+     - serious
+     - Ring pointers, history counts and track valid bits are kept in flops and cleared by reset and by a context reset.
+       Macro contents are never read as state before they are written.
+     - ``registers`` (core reset in mid-traffic, then a bundled occasion); four-state reset simulation of the netlist
+   * - 6
+     - An antenna one estimate short shifted every later frame under count-based framing, or gave 240 outputs for 239 inputs.
+       A core reset in mid-occasion paired the rest of the occasion with the next descriptor.
+     - serious
+     - Frames follow the stream's antenna, context and last tags. Each frame's tag carries its sample count and the reorder
+       emits exactly that count. A mismatching occasion passes as non-bundled, leaves its context untouched and is counted.
+     - ``malformed``; ``registers`` (reset in mid-occasion)
+   * - 7
+     - With all 16 tracks valid, a 4-bin shift of every path left no track to claim and none free, so every tap was dropped
+       for up to 8 occasions.
+     - moderate
+     - A second pass outside the loop lets taps that are still unclaimed replace tracks that missed this occasion, fewest
+       presence bits first.
+     - ``tracks``; association unit test
+   * - 8
+     - The association loop written as a masked minimum tree took about 865 ps at 16 tracks and 1,045 ps at 20 at SS, against
+       about 825 ps available.
+     - serious
+     - Distances, gate flags and pairwise order bits are computed a cycle ahead. The loop is a one-hot select and a mask
+       update. The plain form was written first, and the claim traces of both forms are compared and the forms proved equal.
+     - association unit test on both forms; equivalence proof; placed timing
+   * - 9
+     - The logic budget of 870 ps left out flop setup and the derate on the clock path. With a scan flop about 825 ps remain.
+     - moderate
+     - The budget is 820 ps of logic and wire per stage, and stage counts were checked against it.
+     - placed timing at SS with scan flops, clock gates, derate and uncertainty
+   * - 10
+     - Back-to-back bundled occasions of one context run at 5,376 to 5,888 cycles each, because the second overwrites the
+       oldest slot that the first one's fit reads and there is no ninth slot.
+     - moderate
+     - None within sixteen profile macros. The occasion is held, not corrupted, and in service one UE's occasions are at least
+       70,144 cycles apart. The specification states the spacing.
+     - ``same_context`` (figure same_context_cycles)
+   * - 11
+     - SRAM power was weighted by duty (about 15 mW), while every macro is accessed in every occasion and so counts as active
+       (63 mW).
+     - moderate
+     - Every macro counts 3 mW for IR drop.
+     - sign-off IR drop with the bump feed points
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 12
+     - A path between two delay bins (40 PRB, delay near 10.5 bins) is kept at one bin only. Its rebuilt amplitude is 0.68 with
+       a phase error up to 84 degrees at the band edges, about -2.7 dB of error.
+     - serious
+     - Open. Fractional-delay estimation and interpolation in reconstruction are not built. The model's error table states
+       the figure at a half-bin delay.
+     - model reconstruction-error table (half-bin channel)
+   * - 13
+     - The fit averaged occasions in which the track was absent, so a new path came out at about 1/8 of its gain.
+     - serious
+     - The fit uses only occasions whose presence bit is set. A path that moved by a bin inside the gate is still read at its
+       latest bin in older occasions, which stays open.
+     - fitter unit test (presence masks); ``tracks``
+   * - 14
+     - Sidelobes of one path at 8 PRB (peaks at -13.5 dB, about 17 dB over the noise floor) pass as local maxima and are
+       rebuilt as further paths.
+     - moderate
+     - Open. No leakage-envelope rejection is built.
+     - model reconstruction-error table at 4 and 8 PRB
+   * - 15
+     - One early est_last paired every later occasion with the wrong descriptor until a core reset.
+     - serious
+     - A descriptor is taken only when an occasion starts at antenna 0. A fragment that starts elsewhere keeps the current
+       descriptor and is mismatched, and a return to antenna 0 starts a new occasion without est_last.
+     - ``malformed`` (early and missing last, then well-formed occasions that must be fitted as bundled)
+   * - 16
+     - A context reset during an occasion of that context mixed two UEs in one ring, and one during its fit let the fit restore
+       the old tracks after the reset was acknowledged.
+     - serious
+     - A context reset waits until the context has no occasion between intake and the end of its fit, and is applied before
+       the next occasion of that context is admitted. The reset is acknowledged (its pending bit clears) only then.
+     - ``registers`` (context reset during traffic on that context)
+   * - 17
+     - The phase fit assumes evenly spaced occasions, so a rejected or unscheduled occasion between two bundled ones bends the
+       slope and the de-rotation (up to 52 degrees, gain off by -13 dB).
+     - serious
+     - Open. No occasion time is carried or stored. The specification states that bundled occasions of a context must be
+       evenly spaced.
+     - none yet

@@ -1,0 +1,252 @@
+Verification
+============
+
+The top-level testbench (``chest_tb`` in tb/chest_tb.sv) drives the block only through its ports and checks every output
+against the reference model. It was written from :doc:`../interface` and the model, not from the RTL. The stimulus and the
+expected outputs of each run are files in tests/cases, which scripts/make_cases.py writes with the model
+(``model/chest_model``). The bench itself holds no data and no model.
+
+Testbench
+---------
+
+The bench is built by Verilator with ``--binary --timing`` and selects its run with ``+test=NAME``. It reads two files,
+tests/cases/NAME_commands.hex and tests/cases/NAME_expected.hex, with ``$readmemh``. clk_core runs at ``+period_ns`` (1.01725
+ns) and clk_reg at 8.138 ns. The register clock starts at a phase set by ``+seed``, so its edges drift across the core
+clock during a run. Every run begins with both resets falling together and held for their minimum length.
+
+The command file is a list of 64-bit words, opcode in [63:56], which a sequencer carries out in order. Estimates and
+descriptors go into queues that two drivers empty on their own. The sequencer only waits where a command says so.
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Command
+     - Action
+   * - EST, DESC
+     - Queue an estimate (data, antenna, context, last, and flags that mark an occasion's first and last estimate for the
+       figures) or a descriptor
+   * - WAIT_IDLE
+     - Wait until every queued estimate is taken and every output of the segment has arrived, then check that the outputs
+       equal the accepted estimates in number
+   * - WAIT_CYCLES, WAIT_EST, WAIT_OUT
+     - Wait for a number of cycles, of accepted estimates or of outputs
+   * - REG_WRITE, REG_READ
+     - One four-phase access. A read is compared exactly, or polled until it matches.
+   * - CORE_RESET, CORE_RELEASE, REG_RESET, REG_RELEASE
+     - Assert a reset at no particular clock phase, and release it at its minimum length, with an optional read in the first
+       register cycle after the release
+   * - REC_MODE, EST_MODE
+     - Percentage of cycles with rec_ready high, and with est_valid offered when an estimate is queued
+   * - SWEEP
+     - Resets at every core-clock offset of a register write (below)
+   * - FIGURE
+     - Print a figure line
+
+The expected file lists the outputs in order as {last, context, antenna, data}. A core reset splits a run into segments,
+each modelled from a cleared state, and a marker ends each segment.
+
+Checks
+------
+
+- Every output is compared, in order, with the next expected one: data, antenna, context and last. Timing is not
+  compared, since the model is transaction-level.
+- At every idle point, and at the end of the run, the number of outputs equals the number of accepted estimates, and no
+  output comes beyond the expected stream.
+- rec_valid and the output payload hold while rec_ready is low.
+- While rst_core_n is low, from the second clk_core edge after it falls, est_ready, desc_ready and rec_valid are low.
+  Transfers at the first edge are ignored.
+- While rst_reg_n is low, from the second clk_reg edge after it falls, reg_ack and reg_rdata are 0.
+- reg_ack rises only with reg_req high, falls only after reg_req falls (unless a reset intervenes), and rises no later than
+  200 clk_reg cycles after the request. It never rises while rst_core_n is low, except within three clk_reg cycles of its
+  fall. The acknowledge of a write returns reg_rdata = 0.
+- Register reads are compared with the reset values, the written values, or the model's counters and track store words.
+- A watchdog ends the run with BENCH FAIL after 40,000 core cycles with no accepted estimate, output or acknowledge, or
+  after 400,000 cycles in all.
+
+A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the reason, for example the first mismatching
+output with its expected value.
+
+Resets in the bench
+~~~~~~~~~~~~~~~~~~~
+
+A core reset discards whatever is in flight. The outputs seen before it must be a prefix of the segment's expected
+outputs, and checking resumes at the next segment, whose estimates are offered during the reset so that est_valid is high
+in the first cycle after it. A register reset alone leaves the traffic and its expected outputs unchanged, and the bench's
+own requester, which shares that reset, drops its request.
+
+The sweep writes ASSOC_CTRL and asserts the reset at 72 offsets one clk_core period apart from the request, which spans the
+whole four-phase transfer, and reads ASSOC_CTRL in the first register cycle after the release. The expected value follows
+the interface rules.
+
+.. list-table:: Sweep outcomes
+   :header-rows: 1
+
+   * - Reset
+     - Write acknowledged before the reset (or, for the core reset, within three clk_reg cycles after it falls)
+     - Otherwise
+   * - rst_core_n alone
+     - reset value 2
+     - the written value, and the pending request completes after the reset
+   * - rst_reg_n alone
+     - the written value
+     - the old or the written value
+   * - both together
+     - reset value 2
+     - reset value 2
+
+Stimulus
+--------
+
+Estimates come from channel.py in the model. Each context has its own multipath channel with paths at stated delays, in
+transform bins of 130.2 ns, and powers, a fixed random phase per path and antenna, and a phase step per occasion. Comb-2
+estimates (6 per PRB) get complex Gaussian noise at the stated SNR (25 dB unless said otherwise) and are rounded to Q1.15.
+
+.. list-table:: Channels of the four contexts
+   :header-rows: 1
+
+   * - Context
+     - Channel
+     - Paths (delay in bins, power in dB)
+   * - 0
+     - three-path
+     - (0, 0), (3, -3), (9, -6)
+   * - 1
+     - spread
+     - (0, 0), (2, -1), (5, -3), (9, -5), (14, -7), (20, -9)
+   * - 2
+     - two-close
+     - (2, 0), (4, -2)
+   * - 3
+     - dense
+     - 16 paths of nearly equal power at bins 0, 2, ..., 30, enough to take every track
+
+Other runs add a full-scale channel (paths at bins 0 and 5, the estimates clipping) and single paths.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - Run
+     - Stimulus and checks
+     - Figures
+     - Review finding
+   * - workload
+     - 18 occasions of the four contexts in turn at 40 PRB (one non-bundled at 8 PRB), with three non-bundled occasions,
+       two of them right after a bundled one of the same context. Input offered back to back, rec_ready always high. Gives
+       the activity for power.
+     - occasion_cycles, tracks
+     - 1
+   * - latency
+     - Seven occasions, each sent only after every output of the previous one has left: bundled at 40 PRB on the dense
+       channel (the longest fit), non-bundled at 40 PRB, bundled at 1 and 8 PRB.
+     - latency_cycles
+     - 3
+   * - same_context
+     - Five bundled occasions of context 1 on the dense channel, back to back
+     - same_context_cycles
+     - 10
+   * - backpressure
+     - Nine occasions, mixed contexts and bundling, with rec_ready high 70% of the time and est_valid offered 90% of the
+       time. After 3,000 outputs rec_ready stays low for 14,000 cycles, more than two occasion periods, and is then released.
+     -
+     - 3, 4
+   * - prb
+     - Bundled occasions at 1, 4, 8 and 40 PRB, each context at its own allocation, non-bundled ones at 2, 3, 5, 10, 16, 20,
+       25 and 32 PRB, and two occasions whose estimates clip at full scale
+     -
+     - 2
+   * - malformed
+     - A fragment before any descriptor, an antenna one estimate short, one estimate long, antennas out of order, a wrong
+       context tag, a missing est_last after eight antennas and after six (ended by an end-of-occasion frame), an early
+       est_last, two fragments that must keep the last descriptor taken, descriptors with 0 and 250 subcarriers, then
+       well-formed occasions of the same contexts. One output per accepted estimate, and MISMATCH_COUNT and OCCASION_COUNT
+       against the model.
+     -
+     - 6, 15
+   * - counts
+     - Every frame length from 1 to 256, eight lengths to a non-bundled occasion, so that each length's scaling of the
+       gains is used once
+     -
+     -
+   * - tracks
+     - Gate set to 0. Eight bundled occasions of context 2 on the dense channel take every track and fill the fit's window,
+       then the whole profile moves by one bin (beyond the gate) for four more, which wraps the context's ring of eight
+       slots. Context 3 runs on another dense channel between them.
+     -
+     - 7, 13
+   * - settings
+     - Two thresholds with complementary bits (0xB5 and 0x4A), each with one occasion holding a tap just below it and one
+       holding a tap just above it, so that any threshold bit in error changes the taps. Then gates 5 and 10, each with a
+       path that moves by exactly the gate (claimed) and one that moves one bin further (a new track).
+     -
+     -
+   * - registers
+     - From a random start state (``+verilator+rand+reset+2``): reset values of every register and of the track window,
+       unmapped and misaligned addresses, writes to read-only registers, write and read-back of every writable field. Traffic
+       with a written gate and threshold, counters and track words against the model, then a context reset while idle. A
+       core reset in mid-occasion, then bundled occasions of contexts with history and a read in the first cycle after.
+       A register reset in mid-traffic with a read in the first cycle after, traffic unchanged. A context reset (requested
+       twice) while an occasion of that context is in flight. Resets alone and together at their minimum length at every
+       cycle of a register transfer. A last occasion after the sweeps.
+     -
+     - 5, 6, 16
+
+Every run except workload, latency, same_context and counts ends by reading every word of the track window and comparing
+it with the model's track store.
+
+The plusargs entries are, in order: ``+test=workload``, ``+test=latency``, ``+test=same_context``,
+``+test=backpressure +seed=2``, ``+test=prb``, ``+test=malformed``, ``+test=counts``, ``+test=tracks``, ``+test=settings``
+and ``+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7``. Together they take about 14 s of Verilator time
+on the RTL.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Figure
+     - Definition
+   * - occasion_cycles
+     - In the workload run, the largest number of clk_core cycles between the first accepted estimates of two consecutive
+       occasions, over occasions 4 to 17 (the first four fill the pipeline). The run also prints every interval and the mean.
+   * - same_context_cycles
+     - The same measure over the five occasions of the same_context run
+   * - latency_cycles
+     - In the latency run, the largest number of cycles from an occasion's last accepted estimate to its last output
+       (rec_last). No other run prints it.
+   * - tracks
+     - ID[15:8] as read at the start of the workload run
+
+Regenerating the cases
+----------------------
+
+``python3 scripts/make_cases.py`` rewrites every file in tests/cases from the model, for the ``TRACKS`` value in
+rtl/chest_pkg.sv, in about a minute. Each run reads ID first and fails if the block's tracks differ from those the files
+were made for. The files must be regenerated whenever any part of the model changes, since the outputs are compared bit
+for bit.
+
+The tap just below or above a threshold is found by search. The occasion carries a far echo at bin 100, which lies among
+the noise floor's bins, and a bisection on the echo's power stops where the model's tap list changes at the threshold.
+The script then checks that the tap is kept one step lower, or dropped one step higher.
+
+Reconstruction error
+~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/chest_model/channel.py`` runs one bundled context through the model for ten occasions on each stated
+channel, at 1, 4, 8 and 40 PRB and 10 and 20 dB SNR, and prints the error of the LS input and of the output against the
+noise-free response, averaged over the last three occasions.
+
+Not covered
+-----------
+
+- Scan shift and test_mode are held at 0. Scan is checked by its own shift simulation.
+- The revision B enable reads 0 and ignores writes, and nothing more of it is exercised here.
+- MISMATCH_COUNT saturation and OCCASION_COUNT wrap-around are out of reach of a short run.
+- Uneven spacing of bundled occasions is not exercised, since the fit assumes even spacing.
+- The association claim trace is compared cycle for cycle in the association unit test, not here.
