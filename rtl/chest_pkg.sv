@@ -2,7 +2,7 @@
 package chest_pkg;
 
   // SIZES
-  localparam int TRACKS = 16;             // tracks per context, 12 to 20
+  localparam int TRACKS = 12;             // tracks per context, 12 to 20
   localparam int CONTEXTS = 4;
   localparam int ANTENNAS = 8;
   localparam int SLOTS = 8;               // profile ring slots per context

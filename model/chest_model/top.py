@@ -6,7 +6,7 @@ from chest_model import intake
 from chest_model import recon
 from chest_model import reorder
 
-TRACKS = 16
+TRACKS = 12
 
 
 def run(estimates, descriptors, register_writes=(), context_resets=(), tracks=TRACKS, previous_live=True):
