@@ -26,6 +26,9 @@
     "rtl/chest_fft_ram_delay.sv",
     "rtl/chest_fft_twiddle.sv",
     "rtl/chest_fit.sv",
+    "rtl/chest_fit_adder.sv",
+    "rtl/chest_fit_carry_save.sv",
+    "rtl/chest_fit_compress.sv",
     "rtl/chest_fit_cordic.sv",
     "rtl/chest_fit_count_reciprocal.sv",
     "rtl/chest_fit_lane.sv",

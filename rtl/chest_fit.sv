@@ -41,7 +41,7 @@ module chest_fit
 );
 
   localparam int READ_LATENCY = 5;              // issue to the fitter-level profile register
-  localparam int EVENT_LATENCY = 8;             // issue to the lane sums
+  localparam int EVENT_LATENCY = 10;            // issue to the lane sums
   localparam int STEP_W = $clog2(TRACKS + 2);
 
   typedef enum logic [1:0] {IDLE, SETUP, RUN, FINISH} state_t;
@@ -126,21 +126,60 @@ module chest_fit
     end
   end
 
-  // COUNT RECIPROCAL
-  // The record stays stable until its forward frames are done, so the scaler reads the counts while it works.
-  occasion_t   loaded_record;
-  logic [2:0]  count_frame;
-  logic [16:0] count_value;
-  logic [16:0] count_reciprocal;
+  // COUNT RECIPROCALS
+  // The eight frames' counts are looked up one a cycle after the start, and their reciprocals kept for the whole fit,
+  // so the table is off the scaler's request path. The record stays stable until its forward frames are done.
+  occasion_t        loaded_record;
+  logic [3:0]       fill_frame;                 // 8 when the table is full
+  logic [8:0]       frame_count;
+  logic             frame_write;
+  logic [2:0]       frame_index;
+  logic [8:0]       fill_count;
+  logic             fill_write;
+  logic [2:0]       fill_index;
+  logic [16:0]      count_value;
+  logic [7:0][16:0] count_table;
+  logic [2:0]       count_frame;
+  logic [16:0]      count_reciprocal;
 
   assign loaded_record = occasion_table[occasion];
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_frame <= 4'd8;
+      frame_write <= 1'b0;
+      fill_write <= 1'b0;
+    end else begin
+      frame_write <= (fill_frame != 4'd8);
+      fill_write <= frame_write;
+      if (start) begin
+        fill_frame <= 4'd0;
+      end else if (fill_frame != 4'd8) begin
+        fill_frame <= fill_frame + 4'd1;
+      end
+    end
+  end
+
+  // The count passes two registers before the table, since synthesis folds the last one into the table's output.
+  always_ff @(posedge clk) begin
+    frame_count <= ({1'b0, fill_frame[2:0]} < frames) ? loaded_record.frame_info[fill_frame[2:0]].count : 9'd0;
+    frame_index <= fill_frame[2:0];
+    fill_count <= frame_count;
+    fill_index <= frame_index;
+  end
+
   chest_fit_count_reciprocal u_count_reciprocal (
-    .count      (loaded_record.frame_info[count_frame].count),
+    .count      (fill_count),
     .reciprocal (count_value)
   );
 
-  assign count_reciprocal = ({1'b0, count_frame} < frames) ? count_value : 17'd0;
+  always_ff @(posedge clk) begin
+    if (fill_write) begin
+      count_table[fill_index] <= count_value;
+    end
+  end
+
+  assign count_reciprocal = count_table[count_frame];
 
   // PHASE LOOKAHEAD
   // Pass A of a track sums the correlation and pass B the de-rotated samples, in the order A0, A1, B0, A2, B1, and so
@@ -315,9 +354,8 @@ module chest_fit
     if (slope_take) begin
       phase_slope <= slope_result;
     end
-    if (phase_load) begin
-      theta <= '0;
-    end else if (advance) begin
+    // Every pass ends on a slot that clears the phase, so a new pass starts from 0 without a load.
+    if (advance) begin
       theta <= (!phase_derotate || (occasion_back == 3'd7)) ? 16'd0 : theta + slope_now;
     end
   end
@@ -436,10 +474,27 @@ module chest_fit
     end
   end
 
+  logic [37:0] lane_total_real;
+  logic [37:0] lane_total_imag;
+
+  chest_fit_adder #(.WIDTH(38), .SEGMENT(13)) u_correlation_real (
+    .a        (38'($signed(sum_real[0]))),
+    .b        (38'($signed(sum_real[1]))),
+    .carry_in (1'b0),
+    .sum      (lane_total_real)
+  );
+
+  chest_fit_adder #(.WIDTH(38), .SEGMENT(13)) u_correlation_imag (
+    .a        (38'($signed(sum_imag[0]))),
+    .b        (38'($signed(sum_imag[1]))),
+    .carry_in (1'b0),
+    .sum      (lane_total_imag)
+  );
+
   always_ff @(posedge clk) begin
     if (correlation_capture) begin
-      correlation_real <= 38'($signed(sum_real[0])) + 38'($signed(sum_real[1]));
-      correlation_imag <= 38'($signed(sum_imag[0])) + 38'($signed(sum_imag[1]));
+      correlation_real <= $signed(lane_total_real);
+      correlation_imag <= $signed(lane_total_imag);
     end
     if (cordic_done) begin
       slope_result <= cordic_angle;

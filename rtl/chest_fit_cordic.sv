@@ -120,6 +120,40 @@ module chest_fit_cordic (
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
 
+  // Both directions are added, and the sign of y only picks the results, so it drives no adder input.
+  logic [20:0] x_plus;
+  logic [20:0] x_minus;
+  logic [20:0] y_plus;
+  logic [20:0] y_minus;
+
+  chest_fit_adder #(.WIDTH(21), .SEGMENT(11)) u_x_plus (
+    .a        (x),
+    .b        (y_shifted),
+    .carry_in (1'b0),
+    .sum      (x_plus)
+  );
+
+  chest_fit_adder #(.WIDTH(21), .SEGMENT(11)) u_x_minus (
+    .a        (x),
+    .b        (~y_shifted),
+    .carry_in (1'b1),
+    .sum      (x_minus)
+  );
+
+  chest_fit_adder #(.WIDTH(21), .SEGMENT(11)) u_y_plus (
+    .a        (y),
+    .b        (x_shifted),
+    .carry_in (1'b0),
+    .sum      (y_plus)
+  );
+
+  chest_fit_adder #(.WIDTH(21), .SEGMENT(11)) u_y_minus (
+    .a        (y),
+    .b        (~x_shifted),
+    .carry_in (1'b1),
+    .sum      (y_minus)
+  );
+
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       zero <= (normal_real == 19'sd0) && (normal_imag == 19'sd0);
@@ -134,12 +168,12 @@ module chest_fit_cordic (
       end
     end else if (state == ROTATE) begin
       if (y >= 0) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
+        x <= $signed(x_plus);
+        y <= $signed(y_minus);
         z <= z + step_angle;
       end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
+        x <= $signed(x_minus);
+        y <= $signed(y_plus);
         z <= z - step_angle;
       end
     end

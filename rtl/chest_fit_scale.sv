@@ -166,12 +166,23 @@ module chest_fit_scale (
   end
 
   // PARTIAL PRODUCTS
+  // The first operand is split at bits 9 and 18 and the second, never negative, every 4 bits. Partial product
+  // 6 j + k carries weight 2^(9 j + 4 k) and is at most 14 bits wide.
   logic               partial_valid;
   logic               partial_gain;
   logic [2:0]         partial_frame;
   logic               partial_imag;
-  logic signed [37:0] partial_low;
-  logic signed [36:0] partial_high;
+  logic [17:0][13:0]  partial;
+  logic [2:0][9:0]    part_a;
+  logic [5:0][4:0]    part_b;
+
+  assign part_a[0] = {1'b0, operand_a[8:0]};
+  assign part_a[1] = {1'b0, operand_a[17:9]};
+  assign part_a[2] = 10'($signed(operand_a[24:18]));
+
+  for (genvar k = 0; k < 6; k++) begin : g_part_b
+    assign part_b[k] = {1'b0, operand_b[4 * k +: 4]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,42 +196,91 @@ module chest_fit_scale (
     partial_gain <= operand_gain;
     partial_frame <= operand_frame;
     partial_imag <= operand_imag;
-    partial_low <= operand_a * $signed({1'b0, operand_b[11:0]});
-    partial_high <= operand_a * $signed(operand_b[23:12]);
+    for (int j = 0; j < 3; j++) begin
+      for (int k = 0; k < 6; k++) begin
+        partial[6 * j + k] <= $signed(part_a[j]) * $signed(part_b[k]);
+      end
+    end
+  end
+
+  // CARRY SAVE
+  logic               save_valid;
+  logic               save_gain;
+  logic [2:0]         save_frame;
+  logic               save_imag;
+  logic [18:0][48:0]  save_operand;
+  logic [48:0]        save_sum_next;
+  logic [48:0]        save_carry_next;
+  logic [48:0]        save_sum;
+  logic [48:0]        save_carry;
+
+  for (genvar j = 0; j < 3; j++) begin : g_part_a
+    for (genvar k = 0; k < 6; k++) begin : g_operand
+      assign save_operand[6 * j + k] = 49'($signed(partial[6 * j + k])) << (9 * j + 4 * k);
+    end
+  end
+
+  assign save_operand[18] = partial_gain ? 49'd8388608 : 49'd128;
+
+  chest_fit_compress #(.WIDTH(49), .COUNT(19)) u_compress (
+    .operand (save_operand),
+    .sum     (save_sum_next),
+    .carry   (save_carry_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      save_valid <= 1'b0;
+    end else begin
+      save_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    save_gain <= partial_gain;
+    save_frame <= partial_frame;
+    save_imag <= partial_imag;
+    save_sum <= save_sum_next;
+    save_carry <= save_carry_next;
   end
 
   // PRODUCT
   logic               product_valid;
-  logic               product_gain;
-  logic [2:0]         product_frame;
   logic               product_imag;
+  logic [2:0]         product_frame;
+  logic [48:0]        product_next;
   logic signed [48:0] product;
-  logic signed [48:0] rounding;
 
-  assign rounding = partial_gain ? 49'sd8388608 : 49'sd128;
+  chest_fit_adder #(.WIDTH(49), .SEGMENT(17)) u_adder (
+    .a        (save_sum),
+    .b        (save_carry),
+    .carry_in (1'b0),
+    .sum      (product_next)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= partial_valid;
+      product_valid <= save_valid && save_gain;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_gain <= partial_gain;
-    product_frame <= partial_frame;
-    product_imag <= partial_imag;
-    product <= (49'(partial_high) <<< 12) + 49'(partial_low) + rounding;
+    product_frame <= save_frame;
+    product_imag <= save_imag;
+    product <= $signed(product_next);
   end
 
   // COMBINED RECIPROCALS
+  // They are taken from the adder in parallel with the product register, which keeps their latency from the
+  // request at four cycles, as the reciprocal sequence expects.
   always_ff @(posedge clk) begin
-    if (product_valid && !product_gain && !product_frame[2]) begin
-      lower_reciprocal <= product[30:8];
+    if (save_valid && !save_gain && !save_frame[2]) begin
+      lower_reciprocal <= product_next[30:8];
     end
-    if (product_valid && !product_gain && product_frame[2]) begin
-      upper_reciprocal <= product[30:8];
+    if (save_valid && !save_gain && save_frame[2]) begin
+      upper_reciprocal <= product_next[30:8];
     end
   end
 
@@ -228,7 +288,7 @@ module chest_fit_scale (
   logic signed [24:0] rounded;
 
   assign rounded = product[48:24];
-  assign gain_valid = product_valid && product_gain;
+  assign gain_valid = product_valid;
   assign gain_frame = product_frame;
   assign gain_imag = product_imag;
 

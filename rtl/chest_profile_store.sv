@@ -77,7 +77,8 @@ module chest_profile_store (
     end
 
     // CHANNEL LEVEL
-    // Each pair keeps its own copy of the select, so no register fans out to the whole row.
+    // Each pair keeps its own copy of the select, loaded only by reads of that pair, so synthesis cannot merge the
+    // copies into one register that fans out to both rows.
     logic        macro_valid;
     logic [1:0]  macro_pair;
     logic [3:0][31:0] channel_data;
@@ -111,7 +112,7 @@ module chest_profile_store (
       end
 
       always_ff @(posedge clk) begin
-        if (row_read_valid) begin
+        if (row_read_valid && (row_read_slot[2:1] == pair)) begin
           pair_odd <= row_read_slot[0];
           pair_upper <= row_read_upper;
         end

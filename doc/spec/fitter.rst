@@ -22,7 +22,7 @@ Each track is read twice from the profile store. Pass A sums the lag-one correla
 samples once the slope of pass A is known. A pass is 32 read slots of two lanes. Lane 0 reads frames 0 to 3 from the
 north macros (antenna half 0) and lane 1 reads frames 4 to 7 from the south macros. Slot ``s`` reads frame ``s / 8``
 of the lane's half at ``k = s mod 8`` occasions back, so the eight occasions of one frame follow each other. The passes
-of consecutive tracks interleave as A0, A1, B0, A2, B1, ..., A(N-1), B(N-2), B(N-1), which hides the 26 cycles that the slope takes
+of consecutive tracks interleave as A0, A1, B0, A2, B1, ..., A(N-1), B(N-2), B(N-1), which hides the 28 cycles that the slope takes
 after the end of its pass A.
 
 Window
@@ -141,29 +141,42 @@ Pipeline and cycle budget
      - 1 (one per row)
    * - Fitter level
      - 1 (one per lane)
-   * - Lane: operand select and pre-addition, partial products, accumulate
-     - 3
+   * - Lane: operand select and pre-addition, partial products, term compression, lower accumulate, upper
+       accumulate
+     - 5
    * - Phasor: phase delay (2), octant fold, table, quadrant
      - 5, in step with the read
    * - Pass A end: lane sum, normalization shift, shifted value, start, 14 iterations
      - 18
-   * - Pass B end, for each of the four gains of an antenna: scaler operands, partial products, product,
-       saturation into the tap register
-     - 4, one gain a cycle
+   * - Pass B end, for each of the four gains of an antenna: scaler operands, partial products, carry save,
+       product, saturation into the tap register
+     - 5, one gain a cycle
 
 A lane forms each complex product from three real products. With ``a`` the first operand and ``b`` the second,
 ``m1 = br (ar + ai)``, ``m2 = ar (br - bi)`` and ``m3 = ai (br + bi)`` give the de-rotated term as ``m1 - m3`` and
 ``m1 - m2``. The correlation takes ``a`` times the conjugate of ``b``, which only exchanges the two pre-sums of ``b``
-between ``m2`` and ``m3``. Each 16 x 17 product is split on its 17-bit operand at bit 8, both partial products are
-registered, and the accumulate stage adds the four partial products to the sum. A lane keeps every bit, so the sums
-are exact.
+between ``m2`` and ``m3``. Each 16 x 17 product is split into six partial products of at most 16 bits, the 16-bit
+operand at bit 8 and the 17-bit operand at bits 6 and 12, and all of them are registered. The term stage reduces the
+twelve partial products of ``m1 - m3``, and those of ``m1 - m2``, to a sum and a carry vector each. A subtracted
+partial product enters inverted, with the missing ones added as a constant. The accumulator adds bits 17:0 of both
+vectors in one cycle and bits 36:18, with the carry of the lower part, in the next. The lane sum is read once both
+parts of a term are in. A slot that adds nothing has its multiplicands cleared, so its products are zero. A lane
+keeps every bit, so the sums are exact.
 
-The scaler has one 25 x 24 multiplier, split at bit 12 of its second operand. At the start of each antenna of a pass
-B it forms the combined reciprocals of the antenna's two frames (lane 0 and lane 1), and at the antenna's end it
-scales lane 0 I, lane 0 Q, lane 1 I and lane 1 Q in four consecutive cycles. The end of an antenna always has the
-multiplier first, and a reciprocal product waits for it. The next antenna's reciprocals can then never overwrite one
-that is still to be read. The count reciprocal is looked up from the occasion record when it is needed, since the
-record stays stable until the forward frames are done.
+No carry ripples through a whole wide sum in one cycle. The two-lane correlation, the scaler product and the CORDIC
+steps use a carry-select adder (``chest_fit_adder``), the lane accumulators are split over two cycles, and sums of
+many operands first pass carry-save levels (``chest_fit_compress``).
+
+The scaler has one 25 x 24 multiplier, split into eighteen partial products of at most 14 bits: the first operand
+at bits 9 and 18 and the second every 4 bits. The carry-save stage reduces them, with the rounding constant, to two
+vectors, and the product stage adds these. At the start of each antenna of a pass B it forms the combined reciprocals
+of the antenna's two frames (lane 0 and lane 1), and at the antenna's end it scales lane 0 I, lane 0 Q, lane 1 I and
+lane 1 Q in four consecutive cycles. The end of an antenna always has the multiplier first, and a reciprocal product
+waits for it. The next antenna's reciprocals can then never overwrite one that is still to be read. A combined
+reciprocal is loaded from the product adder beside the product register, so it is ready four cycles after its
+request, in time for the antenna's end. The count reciprocals of the eight frames are looked up from the occasion
+record one a cycle after the start and kept for the whole fit, since the record stays stable until the forward
+frames are done.
 
 Macro read data pass one 4-to-1 select (macro of the pair and word half) before the channel
 register. Both lanes read the same ring slot, so a detector write to that slot, in either half, holds the read for a
@@ -182,13 +195,13 @@ cycle in which a detector write held a read.
      - 6
      - 64
    * - 1
-     - 112
+     - 117
      - 128
    * - 2 to 20
-     - 64 N + 22
+     - 64 N + 25
      - 64 N + 64
 
-A single track waits for its own slope between its passes, which is why it takes 112 cycles rather than 86.
+A single track waits for its own slope between its passes, which is why it takes 117 cycles rather than 89.
 The fit time does not depend on history or presence, since every pass runs its 32 slots.
 
 Track store and readout

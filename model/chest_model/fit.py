@@ -188,5 +188,5 @@ def fit_cycles(tracks, stalls=0):
     if tracks == 0:
         return 6
     if tracks == 1:
-        return 112 + stalls
-    return 64 * tracks + 22 + stalls
+        return 117 + stalls
+    return 64 * tracks + 25 + stalls

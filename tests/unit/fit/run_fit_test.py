@@ -28,6 +28,9 @@ SOURCES = [
     "rtl/chest_fit_sine_table.sv",
     "rtl/chest_fit_rotation.sv",
     "rtl/chest_fit_count_reciprocal.sv",
+    "rtl/chest_fit_adder.sv",
+    "rtl/chest_fit_carry_save.sv",
+    "rtl/chest_fit_compress.sv",
     "rtl/chest_fit_lane.sv",
     "rtl/chest_fit_scale.sv",
     "rtl/chest_fit_cordic.sv",
@@ -318,7 +321,7 @@ def check_tables():
 
 
 def package_copy(build, tracks):
-    # the package fixes TRACKS, so other sizes are tested on a copy in the build folder
+    # the package fixes TRACKS, so every size is tested on a copy in the build folder
     text = open(os.path.join(ROOT, "rtl", "chest_pkg.sv")).read()
     text = re.sub(r"localparam int TRACKS = \d+;", f"localparam int TRACKS = {tracks};", text)
     path = os.path.join(build, "chest_pkg.sv")
@@ -344,8 +347,7 @@ def main():
         handle.write("\n".join(scenario.lines) + "\n")
 
     sources = [os.path.join(ROOT, path) for path in SOURCES]
-    if TRACKS != 16:
-        sources[0] = package_copy(args.build, TRACKS)
+    sources[0] = package_copy(args.build, TRACKS)
     build = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--top-module", "fit_tb", "--Mdir", os.path.join(args.build, "obj"), "-o", "fit_tb"] + sources
     result = subprocess.run(build, capture_output=True, text=True)
