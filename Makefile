@@ -2,7 +2,7 @@
 SIGNOFF := signoff run signoff/chest.toml
 PYTHON ?= python3
 
-.PHONY: all bench cases units ci ci-function ci-units ci-flow ci-early clean
+.PHONY: all bench cases units proof ci ci-function ci-units ci-flow ci-early clean
 
 all: bench
 
@@ -21,6 +21,11 @@ units:
 	$(PYTHON) tests/unit/detect/run.py
 	$(PYTHON) tests/unit/fit/run_fit_test.py --seed 1
 	$(PYTHON) tests/unit/io/run.py
+	$(PYTHON) tests/unit/assoc/run.py
+
+# Association forms proved equal by induction at 8 tracks; at 12 the induction has not finished
+proof:
+	formal/run_proof.sh 8 prove
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.

@@ -2,6 +2,7 @@
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -12,7 +13,18 @@ from chest_model import assoc  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 BUILD = os.path.join(ROOT, "build", "assoc")
-TRACKS = assoc.TRACKS
+
+
+PACKAGE = os.path.join(ROOT, "rtl", "chest_pkg.sv")
+
+
+def package_tracks(path):
+    with open(path) as handle:
+        match = re.search(r"localparam int TRACKS = (\d+);", handle.read())
+    return int(match.group(1))
+
+
+TRACKS = package_tracks(PACKAGE)
 CONTEXTS = assoc.CONTEXTS
 NO_CLEAR = CONTEXTS
 
@@ -51,7 +63,7 @@ def random_script(rng, occasions):
         if rng.random() < 0.04:
             script.append(("C", rng.randrange(CONTEXTS)))
         context = rng.randrange(CONTEXTS)
-        count = rng.choice([0, 1, 2, 3, 5, 8, 12, 15, 16, 16, 16, rng.randrange(17)])
+        count = rng.choice([0, 1, 2, 3, 5, 8, TRACKS - 1, TRACKS, TRACKS, TRACKS, rng.randrange(TRACKS + 1)])
         occasion = Occasion(
             context=context,
             bundled=int(rng.random() < 0.85),
@@ -105,7 +117,7 @@ def realistic_script(rng):
             script.append(("C", 1))
             paths[1] = [4, 8]
     # all tracks taken, then a jump of every path
-    full = list(range(0, 32, 2))
+    full = list(range(0, 32, 2))[:TRACKS]
     for step in range(12):
         taps = full if step < 10 else [(d + 5) % 32 for d in full]
         shuffled = list(taps)
@@ -136,7 +148,7 @@ def read_tap_list(path):
 # EXPECTED RESULTS
 
 def expected(script):
-    model = assoc.Association()
+    model = assoc.Association(tracks=TRACKS)
     results = []
     for kind, item in script:
         if kind == "C":
@@ -185,7 +197,7 @@ def build(form):
     command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", f"+define+DUT={module}", "--top-module", "assoc_tb",
                "-Mdir", out, "-o", "assoc_tb",
-               os.path.join(ROOT, "rtl", "chest_pkg.sv"), gate,
+               PACKAGE, gate,
                os.path.join(ROOT, "rtl", "chest_assoc_bank.sv")] + sources + [os.path.join(HERE, "assoc_tb.sv")]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(out, "assoc_tb")
@@ -261,7 +273,18 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--occasions", type=int, default=3000)
     parser.add_argument("--taps", action="append", default=[], help="tap-list file to play as well")
+    parser.add_argument("--tracks", type=int, help="build with another TRACKS setting, 12 to 20")
     args = parser.parse_args()
+
+    global PACKAGE, TRACKS
+    if args.tracks:
+        os.makedirs(BUILD, exist_ok=True)
+        with open(PACKAGE) as handle:
+            text = re.sub(r"localparam int TRACKS = \d+;", f"localparam int TRACKS = {args.tracks};", handle.read())
+        PACKAGE = os.path.join(BUILD, f"chest_pkg_{args.tracks}.sv")
+        with open(PACKAGE, "w") as handle:
+            handle.write(text)
+        TRACKS = args.tracks
 
     rng = random.Random(args.seed)
     scripts = [("random", random_script(rng, args.occasions)), ("realistic", realistic_script(rng))]
