@@ -9,6 +9,7 @@
     "rtl/chest_detect.sv",
     "rtl/chest_detect_finish.sv",
     "rtl/chest_detect_limit.sv",
+    "rtl/chest_detect_sidelobe.sv",
     "rtl/chest_detect_sort.sv",
     "rtl/chest_detect_square.sv",
     "rtl/chest_fft.sv",

@@ -295,6 +295,24 @@ module chest_detect
     end
   end
 
+  // COUNT OF FRAME 0
+  // The count follows frame 0's first sample down the pipeline, so the next
+  // occasion's frame 0 replaces it only after the snapshot has taken it.
+  logic [COUNT_W-1:0] start_count;
+  logic [COUNT_W-1:0] occasion_count;
+
+  always_ff @(posedge clk) begin
+    if (in1_start) begin
+      start_count <= in1_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage5.start) begin
+      occasion_count <= start_count;
+    end
+  end
+
   // END OF OCCASION
   // The snapshot is taken as stage 6 holds the last sample. The next occasion
   // may restart the noise sums at that same clock edge, which the snapshot
@@ -320,6 +338,7 @@ module chest_detect
     .load_noise_sum   ({noise_high_next, noise_low}),
     .load_noise_count (noise_count),
     .load_threshold   (occasion_table[stage6.occasion].threshold),
+    .load_count       (occasion_count),
     .load_occasion    (stage6.occasion),
     .result_valid     (result_valid),
     .result_occasion  (result_occasion),

@@ -1,4 +1,4 @@
-// End-of-occasion processing: snapshot, local maxima, sorting and the threshold test.
+// End-of-occasion processing: snapshot, local maxima, sorting, the threshold test and sidelobe rejection.
 module chest_detect_finish
   import chest_pkg::*;
 #(
@@ -16,6 +16,7 @@ module chest_detect_finish
   input  logic [NOISE_SUM_W-1:0]        load_noise_sum,
   input  logic [NOISE_COUNT_W-1:0]      load_noise_count,
   input  logic [7:0]                    load_threshold,
+  input  logic [COUNT_W-1:0]            load_count,
   input  logic [1:0]                    load_occasion,
 
   output logic                          result_valid,
@@ -26,10 +27,11 @@ module chest_detect_finish
 );
 
   // The limit is ready at step 28, when bin 0 reaches the candidate test. The
-  // last candidate settles in the sorter four steps after the last window read.
+  // last candidate settles in the sorter four steps after the last window read,
+  // and the sidelobe walk starts then. The step count stops one step later.
   localparam int SCAN_START = 26;
   localparam int SCAN_END = SCAN_START + WINDOW;
-  localparam int LAST_STEP = SCAN_END + 4;
+  localparam int WALK_START = SCAN_END + 4;
 
   // SNAPSHOT
   // A load that finds the snapshot full is dropped. The admission rules keep
@@ -47,6 +49,7 @@ module chest_detect_finish
   logic [NOISE_SUM_W-1:0]   noise_sum;
   logic [NOISE_COUNT_W-1:0] noise_count;
   logic [7:0]               threshold;
+  logic [COUNT_W-1:0]       count;
   logic [1:0]               occasion;
 
   assign accept = load && !full;
@@ -85,6 +88,7 @@ module chest_detect_finish
     noise_sum <= load_noise_sum;
     noise_count <= load_noise_count;
     threshold <= load_threshold;
+    count <= load_count;
     occasion <= load_occasion;
   end
 
@@ -95,7 +99,6 @@ module chest_detect_finish
   logic       run_end;
 
   assign run_start = full && !running && !result_valid;
-  assign run_end = running && (step == 6'(LAST_STEP));
   assign read_valid = running && (step >= 6'(SCAN_START)) && (step < 6'(SCAN_END));
 
   always_ff @(posedge clk) begin
@@ -114,7 +117,9 @@ module chest_detect_finish
         step <= '0;
       end else if (running) begin
         running <= !run_end;
-        step <= step + 6'd1;
+        if (step != 6'(WALK_START + 1)) begin
+          step <= step + 6'd1;
+        end
       end
     end
   end
@@ -194,8 +199,14 @@ module chest_detect_finish
   end
 
   // SORTER
+  logic                 pop;
+  logic                 head_valid;
+  logic [SUM_W-1:0]     head_power;
+  logic [BIN_W-1:0]     head_bin;
+
   chest_detect_sort #(
-    .SUM_W (SUM_W)
+    .SUM_W (SUM_W),
+    .DEPTH (TRACKS)
   ) u_sort (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -204,12 +215,36 @@ module chest_detect_finish
     .insert       (candidate_valid),
     .insert_power (candidate_power),
     .insert_bin   (candidate_bin),
-    .entry_valid  (result_pass),
-    .entry_bin    (result_bin)
+    .pop          (pop),
+    .head_valid   (head_valid),
+    .head_power   (head_power),
+    .head_bin     (head_bin)
+  );
+
+  // SIDELOBE REJECTION
+  logic walk_start;
+
+  assign walk_start = running && (step == 6'(WALK_START));
+
+  chest_detect_sidelobe #(
+    .SUM_W (SUM_W)
+  ) u_sidelobe (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .start       (walk_start),
+    .count       (count),
+    .done        (run_end),
+    .pop         (pop),
+    .head_valid  (head_valid),
+    .head_power  (head_power),
+    .head_bin    (head_bin),
+    .kept_valid  (result_pass),
+    .kept_bin    (result_bin)
   );
 
   // RESULT
-  // The sorter holds the result until it is taken, since the next run waits for that.
+  // The kept list holds the result until it is taken, since the next run waits for that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;

@@ -4,7 +4,8 @@ Detector
 The detector (``chest_detect``) takes the inverse frames of each occasion from the transform output. It writes the
 32-bin delay window of every frame to the profile store, sums the window power across the occasion's frames, estimates
 the noise floor outside the window, and at the end of the occasion offers the strongest local maxima that stand above
-the threshold as the tap list for association. It never stalls the transform.
+the threshold, less those that lie under the sidelobes of a stronger tap, as the tap list for association. It never
+stalls the transform.
 
 Ports
 -----
@@ -114,14 +115,115 @@ after the last one without a gap.
 1. Candidates are the local maxima of ``P``: bin ``b`` is a candidate when ``b = 0`` or ``P[b] > P[b-1]``, and
    ``b = 31`` or ``P[b] >= P[b+1]``. Two candidates are never adjacent, so there are at most 16.
 2. A candidate passes the threshold when ``P[b] * K * 16 > threshold * S``. With ``K = 0`` nothing passes.
-3. The tap list holds the ``TRACKS`` strongest passing candidates, in falling ``P``. Equal powers keep the lower bin
+3. The ``TRACKS`` strongest candidates that pass are put in order of falling ``P``. Equal powers keep the lower bin
    first.
+4. These candidates are taken in that order. Each one is kept unless a tap kept before it drops it by the sidelobe
+   rule below. The kept taps, in the order kept, form the tap list.
 
 ``taps_count`` is the list length, 0 to ``TRACKS``. ``taps_bin[0]`` is the strongest tap, and the entries from
-``taps_count`` up are 0. Because the test in step 2 is monotonic in ``P``, applying it before or after the selection in
-step 3 gives the same list. The hardware applies it first, in the form ``P[b] > floor(threshold * S / (16 * K))``,
+``taps_count`` up are 0. The hardware applies the threshold in the form ``P[b] > floor(threshold * S / (16 * K))``,
 which is the same test for integers. The quotient takes one division per occasion. It saturates at 36 bits, which
 changes no result because no window power reaches 2^35.
+
+Sidelobe rule
+-------------
+
+The delay response of one path of ``n`` estimates is a Dirichlet kernel. At ``m`` bins from the path its power is at
+most ``1/(n sin(pi m/256))^2`` times the power at the path, and its sidelobes are local maxima that would pass the
+threshold. We take a candidate that lies below this envelope of a stronger kept tap, less a margin, as a sidelobe, and
+compare powers as levels on a logarithmic scale, so the test needs no multiplier.
+
+* The level ``L(x)`` of an unsigned integer ``x`` counts eighths of an octave. It is ``8 * floor(log2 x)`` plus the
+  three bits just below the leading one of ``x``, read with zeros below bit 0, and ``L(0) = 0``.
+* ``n`` is the count of frame 0, and ``n = 0`` acts as ``n = 1``.
+* The shift at distance ``m`` is ``k(m) = max(0, 2 * L(n) - 12 + E(m))``, where ``E(m)`` is
+  ``16 * log2(sin(pi m/256))`` rounded to the nearest integer and listed below.
+* Kept tap ``s`` drops candidate ``c`` when ``L(P[c]) + k(|c - s|) < L(P[s])``.
+
+The sum ``2 * L(n) + E(m)`` is the envelope's attenuation in eighths of an octave, low by at most about 1.4 because
+``L`` rounds down. The margin of 12 eighths (4.5 dB) covers a path between two bins, whose peak bin is up to 3.9 dB
+below the path, and the noise. Within the main lobe the shift is 0, so a weaker candidate there is always dropped.
+
+.. list-table:: Envelope table
+   :header-rows: 1
+
+   * - ``m``
+     - ``E(m)``
+     - ``m``
+     - ``E(m)``
+     - ``m``
+     - ``E(m)``
+     - ``m``
+     - ``E(m)``
+   * - 1
+     - -102
+     - 9
+     - -51
+     - 17
+     - -36
+     - 25
+     - -28
+   * - 2
+     - -86
+     - 10
+     - -48
+     - 18
+     - -35
+     - 26
+     - -27
+   * - 3
+     - -76
+     - 11
+     - -46
+     - 19
+     - -34
+     - 27
+     - -26
+   * - 4
+     - -70
+     - 12
+     - -44
+     - 20
+     - -33
+     - 28
+     - -25
+   * - 5
+     - -64
+     - 13
+     - -42
+     - 21
+     - -32
+     - 29
+     - -24
+   * - 6
+     - -60
+     - 14
+     - -41
+     - 22
+     - -31
+     - 30
+     - -24
+   * - 7
+     - -57
+     - 15
+     - -39
+     - 23
+     - -30
+     - 31
+     - -23
+   * - 8
+     - -54
+     - 16
+     - -38
+     - 24
+     - -29
+     -
+     -
+
+The sorter keeps ``TRACKS`` candidates, as the tap list does. A candidate beyond them is not taken up when sidelobes
+are dropped, so the list can hold fewer than ``TRACKS`` taps although more candidates passed. This needs more than
+``TRACKS`` local maxima above the threshold, and on the model's channels it changes no result. After the candidate
+scan the detector walks the sorter from its head and compares the candidate with one kept tap a cycle.
 
 Tap list handshake
 ------------------
@@ -145,14 +247,18 @@ taken, which the admission rules exclude, its sums would be dropped and it would
 Latency
 -------
 
-With the tap list free and no occasion in processing, ``taps_valid`` rises 72 cycles after the cycle in which the last
-sample of the occasion is on ``in_data``. The parts are seven cycles through the input register and the sum pipeline,
-one to take the copy and start, 26 before the candidate scan, 32 for the scan, five for the last candidate to settle in
-the sorter and one to load the tap list. The division takes the first 28 cycles after the start, so its quotient is
-ready when the first candidate is tested.
+With the tap list free and no occasion in processing, ``taps_valid`` rises ``72 + W`` cycles after the cycle in which
+the last sample of the occasion is on ``in_data``. The parts are seven cycles through the input register and the sum
+pipeline, one to take the copy and start, 26 before the candidate scan, 32 for the scan, four for the last candidate
+to settle in the sorter, the sidelobe walk of ``W`` cycles, and two to end the run and load the tap list. The division
+takes the first 28 cycles after the start, so its quotient is ready when the first candidate is tested.
+
+The walk takes ``j + 2`` cycles for each candidate that passes the threshold, with ``j`` the taps kept before it, and
+two cycles when none passes. A single tap gives a latency of 74 cycles. The longest walk keeps all ``TRACKS``
+candidates and takes ``TRACKS * (TRACKS + 3) / 2`` cycles, which is 90 at 12 tracks and a latency of 162 cycles.
 
 A list held behind a shown one is shown in the second cycle after the release. A copy of the sums waiting behind both
-is then processed, and its result is ready 66 cycles after the release.
+is then processed, and its result is ready ``66 + W`` cycles after the release.
 
 Resolution
 ----------
@@ -162,9 +268,11 @@ one peak and give one tap. One path spreads over about ``256/n`` bins, about 43 
 maximum rule keeps such a path from taking several taps, and the guard of ``ceil(256/n)`` bins, capped at 96, keeps its
 lobe out of the noise floor.
 
-The detector has a known weakness. The sidelobes of one strong path at 4 to 8 PRBs lie a few bins apart, and each can
-be a local maximum that passes the threshold. We build no rejection of peaks below the leakage envelope of a stronger
-one, so such sidelobes can take taps. This is a listed open case.
+The sidelobes of one strong path are local maxima too, about 13 dB down at ``1.5 * 256/n`` bins at 4 to 8 PRBs, and
+about 24 dB down at every bin near an on-grid path at 40 PRBs. The sidelobe rule keeps them out of the tap list. In the
+model's report, one on-grid path at 20 dB SNR is rebuilt with an error of -42.6, -47.0 and -50.1 dB at 4, 8 and 40
+PRBs with the rule, against -11.8, -11.5 and -21.8 dB without it. On the channels with several paths the error grows
+by 0.3 dB at most (three paths at 4 PRBs and 10 dB SNR) and falls by up to 2.7 dB.
 
 Reset
 -----
@@ -179,10 +287,12 @@ Verification
 The unit test in ``tests/unit/detect`` runs the model on random occasions and compares every profile write and every
 tap list with the RTL. Occasions mix inverse frames of multipath responses through the transform model with random,
 small-valued, full-scale and all-zero frames, frames of 16 local maxima, and frames that put a peak exactly on the
-threshold. Counts range from 1 to 256, frame counts within an occasion may differ, and some occasions end with a
-marker. The driver adds forward frames, gaps within and between frames, back-to-back occasions and long holds of the
-tap list, and it starts occasion ``k`` only after the release of ``k - 2`` as the admission rules do. A four-state run
-in Icarus checks that no control output is unknown after reset and measures the 72-cycle latency.
+threshold. A quarter of the occasions hold one strong path at 1, 4, 8 or 40 PRBs, on a bin or between bins and
+sometimes with a weaker second path. The sidelobe rule changes the tap list in about 40% of all occasions. Counts
+range from 1 to 256, frame counts within an occasion may differ, and some occasions end with a marker. The driver adds
+forward frames, gaps within and between frames, back-to-back occasions and long holds of the tap list, and it starts
+occasion ``k`` only after the release of ``k - 2`` as the admission rules do. A four-state run in Icarus checks that no
+control output is unknown after reset and measures the 74-cycle latency of a single tap.
 
-``TRACKS`` is fixed at 16 in the package, and a window holds at most 16 candidates, so the test does not reach a
-sorter that drops candidates. Reset in mid-traffic is left to the block testbench.
+Frames of 16 local maxima overfill the sorter, and some of them keep all ``TRACKS`` candidates, the longest walk.
+Reset in mid-traffic is left to the block testbench.

@@ -2,6 +2,11 @@ TRACKS = 12
 WINDOW = 32
 POINTS = 256
 MAX_GUARD = 96
+MARGIN = 12
+
+# Sidelobe envelope of a path of n estimates at distance m, as the level 16 log2(sin(pi m / 256)), rounded
+ENVELOPE = [0, -102, -86, -76, -70, -64, -60, -57, -54, -51, -48, -46, -44, -42, -41, -39, -38,
+            -36, -35, -34, -33, -32, -31, -30, -29, -28, -27, -26, -25, -24, -24, -23]
 
 
 def bitreverse8(value):
@@ -52,6 +57,25 @@ def candidates(power):
     return found
 
 
+def level(value):
+    """Eighths of an octave: 8 floor(log2 value) plus the three bits below the leading one; 0 for 0."""
+    if value == 0:
+        return 0
+    top = value.bit_length() - 1
+    return 8 * top + (((value << 3) >> top) & 7)
+
+
+def reach(count):
+    """Shift of the sidelobe envelope for n = count; at distance m it is reach + ENVELOPE[m], at least 0."""
+    return 2 * level(count) - MARGIN
+
+
+def sidelobe(power, candidate, tap, count):
+    """Whether the candidate bin lies below the sidelobe envelope of the stronger tap."""
+    shift = max(0, reach(count) + ENVELOPE[abs(candidate - tap)])
+    return level(power[candidate]) + shift < level(power[tap])
+
+
 def detect(frames, threshold, tracks=TRACKS):
     """Tap list and window values of one occasion.
 
@@ -61,8 +85,13 @@ def detect(frames, threshold, tracks=TRACKS):
     32 window samples of frame f, or None for an end-of-occasion marker.
     """
     power, noise_sum, noise_count, _ = occasion_sums(frames)
+    estimates = frames[0][0] if frames else 0
     strongest = sorted(candidates(power), key=lambda b: (-power[b], b))[:tracks]
-    taps = [b for b in strongest if power[b] * noise_count * 16 > threshold * noise_sum]
+    passed = [b for b in strongest if power[b] * noise_count * 16 > threshold * noise_sum]
+    taps = []
+    for b in passed:
+        if not any(sidelobe(power, b, tap, estimates) for tap in taps):
+            taps.append(b)
     windows = [list(samples[:WINDOW]) if count else None for count, samples in frames]
     return taps, windows
 

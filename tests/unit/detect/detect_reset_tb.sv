@@ -101,8 +101,8 @@ module detect_reset_tb;
       check_known("before the tap list");
     end
     $display("latency from the last sample to taps_valid: %0d cycles", latency);
-    if (latency != 72) begin
-      $display("ERROR latency %0d, specified 72", latency);
+    if (latency != 74) begin
+      $display("ERROR latency %0d, specified 74", latency);
       errors++;
     end
     if (taps_count !== 5'd1 || taps_bin[0] !== 5'd0 || taps_occasion !== 2'd1) begin

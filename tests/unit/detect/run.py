@@ -16,12 +16,14 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 BUILD = os.path.join(ROOT, "build", "detect")
 GATE_MODEL = os.path.join(ROOT, "tests", "unit", "common", "ICGx1_ASAP7_75t_L.sv")
 TRACKS = detect.TRACKS
+TAP_COUNT_W = TRACKS.bit_length()
 
 SOURCES = [
     "rtl/chest_pkg.sv",
     "rtl/chest_clock_gate.sv",
     "rtl/chest_detect_square.sv",
     "rtl/chest_detect_sort.sv",
+    "rtl/chest_detect_sidelobe.sv",
     "rtl/chest_detect_limit.sv",
     "rtl/chest_detect_finish.sv",
     "rtl/chest_detect.sv",
@@ -81,7 +83,24 @@ def comb_occasion(rng):
     return frames, int(rng.choice([0, 0x40]))
 
 
+def sidelobe_occasion(rng):
+    """One strong path at 1, 4, 8 or 40 PRB, on the grid or between bins, with weaker paths at times."""
+    count = int(rng.choice([6, 24, 48, 240]))
+    delay = float(rng.integers(0, 32)) + float(rng.choice([0.0, 0.0, 0.5, rng.uniform(-0.5, 0.5)]))
+    paths = [(delay, float(rng.uniform(3000, 20000)))]
+    if rng.uniform() < 0.4:
+        paths.append((float(rng.uniform(0, 32)), paths[0][1] * float(rng.uniform(0.02, 0.7))))
+    noise = float(rng.choice([0, 3, 30, 300]))
+    frames = []
+    for _ in range(int(rng.choice([1, 8, 8]))):
+        turned = [(d, g * np.exp(2j * np.pi * rng.uniform())) for d, g in paths]
+        frames.append((count, delay_frame(rng, count, turned, noise)))
+    return frames, int(rng.choice([0x10, 0x40, 0x40]))
+
+
 def make_occasion(rng):
+    if rng.uniform() < 0.25:
+        return sidelobe_occasion(rng)
     if rng.uniform() < 0.08:
         return boundary_occasion(rng)
     if rng.uniform() < 0.06:
@@ -133,16 +152,25 @@ def pack(sample):
     return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
 
 
+def plain_taps(frames, threshold):
+    """Tap list without the sidelobe rule, to count the occasions in which the rule acts."""
+    power, noise_sum, noise_count, _ = detect.occasion_sums(frames)
+    strongest = sorted(detect.candidates(power), key=lambda b: (-power[b], b))
+    return [b for b in strongest if power[b] * noise_count * 16 > threshold * noise_sum][:TRACKS]
+
+
 def write_vectors(directory, seed, occasions):
     rng = np.random.default_rng(seed)
     pick = random.Random(seed)
     headers, data, writes, taps, thresholds = [], [], [], [], []
+    dropped = 0
     for number in range(occasions):
         frames, threshold = make_occasion(rng)
         region_context = pick.randrange(4)
         region_slot = pick.randrange(8)
         found, _ = detect.detect(frames, threshold)
-        word = (number % 4) << (5 + 5 * TRACKS) | len(found) << (5 * TRACKS)
+        dropped += found != plain_taps(frames, threshold)
+        word = (number % 4) << (TAP_COUNT_W + 5 * TRACKS) | len(found) << (5 * TRACKS)
         for position, b in enumerate(found):
             word |= b << (5 * position)
         taps.append(word)
@@ -164,12 +192,13 @@ def write_vectors(directory, seed, occasions):
         "headers.hex": (headers, 16),
         "data.hex": (data, 8),
         "writes.hex": (writes, 19),
-        "taps.hex": (taps, (2 + 5 + 5 * TRACKS + 3) // 4),
+        "taps.hex": (taps, (2 + TAP_COUNT_W + 5 * TRACKS + 3) // 4),
         "thresholds.hex": (thresholds, 2),
     }
     for name, (values, digits) in files.items():
         with open(os.path.join(directory, name), "w") as out:
             out.writelines(f"{value:0{digits}x}\n" for value in values)
+    return dropped
 
 
 # BUILD AND RUN
@@ -215,7 +244,8 @@ def main():
     failed = False
     for seed, gap, hold, occasions in RUNS:
         directory = os.path.join(BUILD, f"vectors{seed}")
-        write_vectors(directory, seed, occasions)
+        dropped = write_vectors(directory, seed, occasions)
+        print(f"detect seed {seed}: sidelobe rule acts in {dropped} of {occasions} occasions")
         command = [os.path.join(BUILD, "obj", "Vdetect_tb"), f"+vectors={directory}", f"+seed={seed}",
                    f"+gap={gap}", f"+hold={hold}"]
         result = subprocess.run(command, capture_output=True, text=True, timeout=120)

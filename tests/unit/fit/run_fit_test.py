@@ -334,7 +334,9 @@ def main():
     global TRACKS
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--tracks", type=int, default=16)
+    package = open(os.path.join(ROOT, "rtl", "chest_pkg.sv")).read()
+    shipped = int(re.search(r"localparam int TRACKS = (\d+);", package).group(1))
+    parser.add_argument("--tracks", type=int, default=shipped)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "fit"))
     args = parser.parse_args()
 

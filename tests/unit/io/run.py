@@ -2,6 +2,7 @@
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -15,6 +16,8 @@ from chest_model import reorder  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "io")
 RTL = os.path.join(ROOT, "rtl")
+TRACKS = int(re.search(r"localparam\s+int\s+TRACKS\s*=\s*(\d+)\s*;",
+                       open(os.path.join(RTL, "chest_pkg.sv")).read()).group(1))
 ANTENNAS = 8
 BENCHES = {
     "intake": ["chest_intake_queue.sv", "chest_intake.sv"],
@@ -221,14 +224,14 @@ def run_intake(binary, seed, break_model):
 def recon_case(rng, index):
     frames = rng.randint(1, 8)
     info = [(rng.randrange(8), rng.randrange(4), rng.randint(1, 256)) for _ in range(frames)]
-    count = rng.randint(0, 16)
+    count = rng.randint(0, TRACKS)
     bins = rng.sample(range(32), count)
     taps = []
     for entry, bin_value in enumerate(bins):
         gains = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(ANTENNAS)]
         taps.append((entry, bin_value, gains))
     stale = []
-    for entry in range(count, 16):
+    for entry in range(count, TRACKS):
         stale.append((entry, rng.randrange(32), [(rng.randint(-2048, 2047), 0)] * ANTENNAS))
     record = {"id": index % 4, "frames": frames, "frame_info": info}
     return record, taps, stale
