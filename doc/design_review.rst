@@ -123,8 +123,9 @@ Second round
      - Sidelobes of one path at 8 PRB (peaks at -13.5 dB, about 17 dB over the noise floor) pass as local maxima and are
        rebuilt as further paths.
      - moderate
-     - Open. No leakage-envelope rejection is built.
-     - model reconstruction-error table at 4 and 8 PRB
+     - A candidate is dropped when it lies below the leakage envelope of a stronger kept tap, from a table of shifts by
+       distance and allocation size. A single path at 8 PRB and 20 dB now rebuilds at -47 dB of error.
+     - detector unit test (single paths at 1, 4, 8 and 40 PRB); model reconstruction-error table
    * - 15
      - One early est_last paired every later occasion with the wrong descriptor until a core reset.
      - serious

@@ -29,7 +29,7 @@ clock sets gate widths and thresholds and resets contexts. The ports, registers 
 Sizing
 ------
 
-``TRACKS`` in ``chest_pkg`` sets the tracks per context. It may be 12 to 20 and is 16 in this build. It sets the association
+``TRACKS`` in ``chest_pkg`` sets the tracks per context. It may be 12 to 20 and is 12 in this build, the setting nearest the cell estimate. It sets the association
 registers, the sorter depth and the tap table, and above 16 it adds a second track-store macro. Every other size follows from
 the requirements:
 
@@ -145,6 +145,71 @@ occasions of one context must be spaced at least 5,900 cycles apart for the sust
 
 The fit assumes that the bundled occasions of a context are evenly spaced in time. No occasion time is carried, so an
 unscheduled or rejected occasion between two bundled ones bends the fitted slope.
+
+Resolution and reconstruction error
+-----------------------------------
+
+The delay-domain resolution is 256/n_sc bins, so at 1 PRB (6 estimates an antenna) one path spreads over about 43 bins
+and paths closer than that merge into one tap. Candidates are local maxima of the power summed over antennas, the noise
+floor leaves out a guard of 256/n_sc bins on each side of the window, a candidate below the leakage envelope of a
+stronger tap is dropped, and each gain is scaled by 256/n_sc. Taps sit on whole bins, so a path between two bins is
+rebuilt from one bin only.
+
+The reference model reports the reconstruction error (output against the true channel, relative to the channel's
+power) of one bundled context over occasions 7 to 9, on the channels listed under the table. This is the output of
+``python3 model/chest_model/channel.py`` at commit 95df7d2. The error is worse than the LS input for paths that
+lie between bins (about -2.7 dB at 40 PRB) and for multipath channels below the resolution limit, at 1 to 8 PRB.
+
+.. code-block:: text
+
+   channel      PRBs   SNR dB bins/res      LS dB  output dB
+   one-path        1     10.0     42.7      -10.6      -23.8
+   one-path        1     20.0     42.7      -20.3      -33.7
+   one-path        4     10.0     10.7      -10.2      -31.1
+   one-path        4     20.0     10.7      -20.5      -42.6
+   one-path        8     10.0      5.3      -10.0      -33.1
+   one-path        8     20.0      5.3      -20.0      -47.0
+   one-path       40     10.0      1.1      -10.0      -42.7
+   one-path       40     20.0      1.1      -20.0      -50.1
+   half-bin        1     10.0     42.7      -10.6      -24.6
+   half-bin        1     20.0     42.7      -20.3      -20.9
+   half-bin        4     10.0     10.7      -10.2      -21.1
+   half-bin        4     20.0     10.7      -20.5      -21.4
+   half-bin        8     10.0      5.3      -10.0      -15.4
+   half-bin        8     20.0      5.3      -20.0      -15.4
+   half-bin       40     10.0      1.1      -10.0       -2.6
+   half-bin       40     20.0      1.1      -20.0       -2.7
+   three-path      1     10.0     42.7      -10.6       -8.8
+   three-path      1     20.0     42.7      -20.3       -6.1
+   three-path      4     10.0     10.7      -10.2       -7.2
+   three-path      4     20.0     10.7      -20.5       -7.2
+   three-path      8     10.0      5.3      -10.0       -5.8
+   three-path      8     20.0      5.3      -20.0       -5.9
+   three-path     40     10.0      1.1      -10.0      -22.6
+   three-path     40     20.0      1.1      -20.0      -22.9
+   two-close       1     10.0     42.7      -10.6      -12.1
+   two-close       1     20.0     42.7      -20.3      -14.9
+   two-close       4     10.0     10.7      -10.2      -10.4
+   two-close       4     20.0     10.7      -20.5      -10.4
+   two-close       8     10.0      5.3      -10.0       -6.5
+   two-close       8     20.0      5.3      -20.0       -6.5
+   two-close      40     10.0      1.1      -10.0      -22.9
+   two-close      40     20.0      1.1      -20.0      -24.3
+   spread          1     10.0     42.7      -10.6      -10.9
+   spread          1     20.0     42.7      -20.3      -11.0
+   spread          4     10.0     10.7      -10.2       -5.3
+   spread          4     20.0     10.7      -20.5       -5.3
+   spread          8     10.0      5.3      -10.0       -4.2
+   spread          8     20.0      5.3      -20.0       -4.3
+   spread         40     10.0      1.1      -10.0      -21.1
+   spread         40     20.0      1.1      -20.0      -21.7
+   
+   Channels (delay in bins of 130.2 ns, power dB, phase step per occasion in degrees):
+     one-path: (4, 0, 5)
+     half-bin: (10.5, 0, 5)
+     three-path: (0, 0, 4), (3, -3, -6), (9, -6, 9)
+     two-close: (2, 0, 3), (4, -2, -5)
+     spread: (0, 0, 2), (2, -1, 5), (5, -3, -3), (9, -5, 7), (14, -7, -8), (20, -9, 4)
 
 Memories
 --------
