@@ -94,8 +94,9 @@ set_output_delay {*}$reg_clock -max 4070 $register_outputs
 set_output_delay {*}$reg_clock -min 0 $register_outputs
 
 # Scan ports, south
-# The tester holds a fifth of the period at the scan ports. Chain 15 is the clk_reg chain.
+# The tester holds a fifth of the chain's clock period at the scan ports. Chain 15 is the clk_reg chain.
 set scan_budget [expr {0.2 * $core_period}]
+set register_scan_budget [expr {0.2 * $reg_period}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
@@ -104,9 +105,9 @@ set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$reg_clock -max $scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_clock -max $register_scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$reg_clock -max $scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_clock -max $register_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[15]}]
 
 # In mode flow scan_en is free and counts from clk_core; its paths into clk_reg fall under the crossing bound.
@@ -121,7 +122,7 @@ if {$mode eq "flow"} {
 if {$mode eq "shift"} {
   set_input_delay {*}$core_clock -max $scan_budget [get_ports rst_core_n]
   set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
-  set_input_delay {*}$reg_clock -max $scan_budget [get_ports rst_reg_n]
+  set_input_delay {*}$reg_clock -max $register_scan_budget [get_ports rst_reg_n]
   set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
 } else {
   set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_reg_n}]

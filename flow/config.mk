@@ -50,9 +50,9 @@ export SYNTH_KEEP_MODULES = $(foreach u,$(CHEST_UNITS),chest_$(u)$$chest.u_$(u))
 export REMOVE_ABC_BUFFERS = 1
 
 # From the synthesized area by flow/size_core.py (make flow-size): 56% of cells and macros over the core, and a die
-# of 1.4 to 1. These numbers freeze with the RTL.
-export DIE_AREA = 0 0 286.524 204.660
-export CORE_AREA = 1.080 1.080 285.444 203.580
+# of 1.4 to 1. These numbers freeze with the RTL; they come from the synthesis at 12 tracks, 28,419 um2.
+export DIE_AREA = 0 0 269.136 192.240
+export CORE_AREA = 1.080 1.080 268.056 191.160
 export FOOTPRINT_TCL = $(CHEST_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CHEST_FLOW)/scan_swap.tcl
 export POST_PDN_TCL = $(CHEST_FLOW)/regions.tcl
@@ -63,7 +63,7 @@ export PDN_TCL = $(CHEST_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(CHEST_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHEST_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(CHEST_FLOW)/assoc_members.tcl
 export CHEST_SCAN_CHAINS = 15 1
 

@@ -12,7 +12,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-finish flow-ci flow-size flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-finish flow-ci flow-size flow-timing flow-picture flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -52,3 +52,16 @@ flow-clean:
 # One stage or step again without checking what it depends on, such as flow-do-floorplan or flow-do-3_3_place_gp
 flow-do-%:
 	$(ORFS) do-$*
+
+# Placed timing at both corners and its summary by unit and register, from FLOW_TIMING_DB
+FLOW_TIMING_DB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
+FLOW_PATHS = $(FLOW_WORK)/reports/asap7/chest/base/placed_paths.tsv
+flow-timing:
+	CHEST_DB=$(abspath $(FLOW_TIMING_DB)) CHEST_PATHS=$(FLOW_PATHS) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing
+	python3 scripts/triage_timing.py $(FLOW_PATHS)
+
+# Layout picture of a placed database, cells coloured by unit
+FLOW_PICTURE_DB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
+flow-picture:
+	openroad -python -exit -no_init scripts/layout_picture.py $(FLOW_PICTURE_DB) runs/chest_place.png 800

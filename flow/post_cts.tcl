@@ -1,12 +1,14 @@
 # SRAM CLOCK PINS
 # Each SRAM clock pin joins the leaf net of the nearest register that shared its net before the tree.
 foreach {iterm registers} $::chest_macro_clocks {
-  lassign [$iterm getAvgXY] found x y
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest ""
   set distance 1e18
   foreach register $registers {
     set box [$register getBBox]
-    set d [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$d < $distance} {
       set distance $d
       set nearest $register

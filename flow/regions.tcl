@@ -1,9 +1,10 @@
 # ASSOCIATION REGION
-# The association unit gets an exclusive region east of the track store, sized so that its cells fill 60% of it.
-# The free space takes the revision B change without moving anything outside the region.
+# The association unit gets an exclusive region east of the track store. Its synthesized cells fill 55% of it, so
+# that after the placer's and the repairs' buffers it stays under the 60% cap, and the free space takes the
+# revision B change without moving anything outside the region.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set fill 0.60
+set fill 0.55
 
 set members {}
 set area 0

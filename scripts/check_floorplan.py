@@ -3,8 +3,8 @@
 
 Run inside OpenROAD: openroad -python -exit -no_init scripts/check_floorplan.py DATABASE flow/config.mk [global]
 
-With 'global' the database comes from global placement, where cells still overlap macros and fences, so only the
-region's own place is judged there.
+With 'global' the database comes from global placement, where other cells still overlap macros and the region, so
+only the association cells' own place is judged there.
 """
 import re
 import sys
@@ -15,6 +15,7 @@ ASPECT = 1.4
 UTILIZATION = (0.50, 0.62)
 GRID = 0.048          # macro bottom edges on the M4 track grid
 FLUSH = 0.05          # a macro this close to a core edge counts as flush
+REGION_FILL = 0.60     # density cap of the association region
 CORE_CHAINS = 15
 REGISTER_CHAINS = 1
 SIDES = [
@@ -128,11 +129,33 @@ def check_keepouts(block, boxes, legal):
     for name, macro in boxes.items():
         overlap = min(fence[2], macro[2]) > max(fence[0], macro[0]) and min(fence[3], macro[3]) > max(fence[1], macro[1])
         check(not overlap, f"assoc_region overlaps {name}")
+
+    # Every association cell, buffers of the placer and the repairs included, belongs to the region and lies in it
+    members = outside = ungrouped = 0
+    area = 0.0
+    for inst in block.getInsts():
+        if not inst.getName().startswith("u_assoc/"):
+            continue
+        members += 1
+        ungrouped += inst.getGroup() is None
+        master = inst.getMaster()
+        area += microns(master.getWidth(), block) * microns(master.getHeight(), block)
+        box = box_of(inst.getBBox(), block)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        outside += not (fence[0] <= x <= fence[2] and fence[1] <= y <= fence[3])
+    fill = area / ((fence[2] - fence[0]) * (fence[3] - fence[1]))
+    print(f"check_floorplan: assoc_region {fence[2] - fence[0]:.2f} x {fence[3] - fence[1]:.2f} um, "
+          f"{members} cells filling {100 * fill:.1f}%")
+    check(members > 0, "no association cell")
+    check(ungrouped == 0, f"{ungrouped} association cells are not in assoc_group")
+    check(outside == 0, f"{outside} association cells lie outside assoc_region")
+    check(fill <= REGION_FILL, f"association cells fill {100 * fill:.1f}% of assoc_region, more than "
+          f"{100 * REGION_FILL:.0f}%")
     if not legal:
-        print("check_floorplan: cells against macros and the region not judged before legalization")
+        print("check_floorplan: other cells against macros and the region not judged before legalization")
         return
 
-    inside = 0
+    inside = strangers = 0
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
@@ -142,22 +165,9 @@ def check_keepouts(block, boxes, legal):
             if macro[0] < x < macro[2] and macro[1] < y < macro[3]:
                 inside += 1
                 break
+        if not inst.getName().startswith("u_assoc/") and not inst.isFixed():
+            strangers += fence[0] <= x <= fence[2] and fence[1] <= y <= fence[3]
     check(inside == 0, f"{inside} cells sit on macros")
-
-    members = outside = strangers = 0
-    for inst in block.getInsts():
-        if not inst.isPlaced() or inst.getMaster().isBlock() or inst.isFixed():
-            continue
-        box = box_of(inst.getBBox(), block)
-        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        within = fence[0] <= x <= fence[2] and fence[1] <= y <= fence[3]
-        if inst.getName().startswith("u_assoc/"):
-            members += 1
-            outside += not within
-        else:
-            strangers += within
-    check(members > 0, "no association cell")
-    check(outside == 0, f"{outside} association cells lie outside assoc_region")
     check(strangers == 0, f"{strangers} other cells lie inside assoc_region")
 
 

@@ -17,14 +17,14 @@ freeze with the RTL. The core keeps 1.08 um (four rows) from the die on every si
 
    * - Figure
      - Value
-   * - Cells and macros, first synthesis
-     - 32,262 um2 (macros 14,009 um2)
+   * - Cells and macros, synthesis at 12 tracks
+     - 28,419 um2 (macros 14,009 um2)
    * - Die
-     - 286.524 x 204.660 um
+     - 269.136 x 192.240 um
    * - Core
-     - 284.364 x 202.500 um
+     - 266.976 x 190.080 um
    * - Utilization at the floorplan
-     - 56.4%
+     - 56.0%
 
 Macros
 ------
@@ -36,7 +36,7 @@ holds both pin walls of that pair, the hold buffers and the first register level
 back-to-back pairs with pins facing outward, which would split every pair over two channels while the RTL selects
 within a pair first.
 
-The six channels of a row have equal width, 22.3 um at the current size: one per pair, one east of the regfile and
+The six channels of a row have equal width, 19.4 um at the current size: one per pair, one east of the regfile and
 one west of the reorder buffer. Macro bottom edges sit on the 0.048 um M4 track grid, so that every macro pin lies on
 a track.
 
@@ -76,8 +76,15 @@ Association region
 ------------------
 
 The association unit keeps its hierarchy in synthesis and is placed in an exclusive region east of the track store.
-``flow/regions.tcl`` sizes the region so that the unit's cells fill 60% of it, which leaves room for the revision B
-change. It keeps 2.16 um from the macros and spans the middle band.
+``flow/regions.tcl`` sizes the region so that the unit's synthesized cells fill 55% of it. The buffers of the
+placer and the repairs then fit under the density cap of 60% (55.6% after detailed placement), and the free space
+takes the revision B change. The region keeps 2.16 um from the macros and spans the middle band.
+
+Buffers that the timing-driven global placer and the repairs insert under ``u_assoc`` belong to no group, and the
+placer leaves them where the top level put them. ``flow/assoc_members.tcl`` adds each of them to the region's group
+and moves it to the nearest point of the region, after global placement and before every legalization. Adding them
+to the group alone is not enough. The detailed placer searches for a site only within its displacement limit of a
+cell's location, so it stops with DPL-0017 on a member that lies farther than that from the region.
 
 Pins
 ----
@@ -172,3 +179,6 @@ Checks
 ``scripts/check_floorplan.py`` holds a placed database and ``flow/config.mk`` to the outline, utilization, macro
 places and orientations, keep-outs, the association region, pin sides and layers, the chains and the routing layers.
 ``scripts/check_vt.py`` holds the cells to at most 25% SLVT, with flops and clock cells in LVT.
+``make flow-timing`` writes each corner's worst and failing paths of a placed database, and
+``scripts/triage_timing.py`` sums them by clock, unit and register. ``make flow-picture`` draws the placed cells by
+unit, the macros and the association region.
