@@ -17,7 +17,23 @@ placement. Clock tree, routing, GDS and the whole sign-off run have not been mad
 
 ## Targets and measured results
 
-FIGURES_TABLE
+| Target (requirements section 6 and 3) | Limit | Measured | Commit, run |
+| --- | --- | --- | --- |
+| Sustained rate, worst cycles per occasion | 4,352 | 4,288 | 95df7d2, bench `+test=workload` |
+| Latency, last input to last output | 5,120 at 12 tracks | 3,851 | 95df7d2, bench `+test=latency` |
+| Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 95df7d2, bench `+test=same_context` |
+| Tracks per context | 12 to 20 | 12 | 95df7d2 |
+| Setup at SS, clk_core 1,017.25 ps | slack >= 0 | +18.1 ps after placement (ideal clocks); not yet routed | working tree after ff5a255, `runs/place_tracks12.rst` |
+| Hold at FF | slack >= 0 | -104.7 ps after the clock tree (open) | same run |
+| Outline | 1.4:1, west-east | 269.136 x 192.240 um die (1.400) | 458a874, `flow/config.mk` |
+| Starting utilization | 56% | 56.0% at the floorplan, 58.6% placed | `runs/place_tracks12.rst` |
+| SLVT share of cells | at most 25% | 10.7% | `runs/place_tracks12.rst` |
+| Pins: estimates west, output east, descriptors, registers south | sides | met (`scripts/check_floorplan.py`) | `runs/place_tracks12.rst` |
+| Signal layers M2 to M7, M8/M9 power | layers | set in `flow/config.mk`; not routed yet | 458a874 |
+| Synthesized cells | 100,000 (locked), about 50,000 estimated | 115,008 | `runs/place_tracks12.rst` |
+| Static IR drop per rail | 3% | not run | |
+| Scan shift 100 MHz, 16 chains | all chains shift | 16 chains pass `scripts/scan_shift.py` on the placed netlist | working tree after ff5a255 |
+| DRC, LVS, antennas, sign-off timing with extraction | `signoff` | not run | |
 
 ## Building and testing
 
