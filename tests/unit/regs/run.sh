@@ -3,6 +3,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 
 build=build/regs/unit
+mkdir -p build/regs
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
