@@ -28,6 +28,7 @@ BENCHES = {
 
 def build(unit):
     directory = os.path.join(BUILD, unit)
+    os.makedirs(directory, exist_ok=True)
     sources = [os.path.join(RTL, "chest_pkg.sv"), os.path.join(HERE, "chest_clock_gate_model.sv"),
                os.path.join(ROOT, "sim", "models", "fakeram7_256x32.sv")]
     sources += [os.path.join(RTL, name) for name in BENCHES[unit]]
