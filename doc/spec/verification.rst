@@ -173,9 +173,11 @@ Runs
      -
      -
    * - tracks
-     - Gate set to 0. Eight bundled occasions of context 2 on the dense channel take every track and fill the fit's window,
-       then the whole profile moves by one bin (beyond the gate) for four more, which wraps the context's ring of eight
-       slots. Context 3 runs on another dense channel between them.
+     - Gate set to 0. Context 0 gets two occasions of a weak turning path and then one on a dense channel at the odd
+       bins, and context 1 one occasion of two clipped paths, all described below. Eight bundled occasions of context 2
+       on the dense channel take every track and fill the fit's window, then the whole profile moves by one bin (beyond
+       the gate) for four more, which wraps the context's ring of eight slots. Context 3 runs eight times on another
+       dense channel between them, so that its tracks fill every presence bit.
      -
      - 7, 13
    * - settings
@@ -200,7 +202,7 @@ it with the model's track store.
 
 The plusargs entries are, in order: ``+test=workload``, ``+test=latency``, ``+test=same_context``,
 ``+test=backpressure +seed=2``, ``+test=prb``, ``+test=malformed``, ``+test=counts``, ``+test=tracks``, ``+test=settings``
-and ``+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7``. Together they take about 14 s of Verilator time
+and ``+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7``. Together they take about 15 s of Verilator time
 on the RTL.
 
 Figures
@@ -235,12 +237,72 @@ The tap just below or above a threshold is found by search. The occasion carries
 the noise floor's bins, and a bisection on the echo's power stops where the model's tap list changes at the threshold.
 The script then checks that the tap is kept one step lower, or dropped one step higher.
 
+The tracks run also holds occasions that reach values which ordinary channels never produce.
+
+- A weak noise-free path at bin 7, on antenna 0 alone, turns by -10 degrees between two occasions. The lag-one
+  correlation of the second fit then has a small negative imaginary part. Its two's complement fills the middle
+  segment of the correlation adder with ones, so the carry out of that segment rests on the carry into it.
+- The next occasion of the same context, on a dense channel at the odd bins, opens all eleven tracks that are still
+  invalid, so a track that wrongly stayed valid changes where its taps go.
+- Two clipped paths, at bins 12 and 20 and far beyond full scale, drive the window power sums to their top bits. The sum
+  at bin 12 lies just above 2^33, and the one at bin 20 lies between that sum less 2^33 and the sum itself. The tap
+  order, and with it the order in which the fresh context opens its tracks, therefore rests on bit 33 of a sum that
+  has passed through the upper snapshot positions, and the track window shows it.
+
+The script checks the power bounds and the sign and size of the correlation, and stops if a model change moves them.
+
 Reconstruction error
 ~~~~~~~~~~~~~~~~~~~~
 
 ``python3 model/chest_model/channel.py`` runs one bundled context through the model for ten occasions on each stated
 channel, at 1, 4, 8 and 40 PRB and 10 and 20 dB SNR, and prints the error of the LS input and of the output against the
 noise-free response, averaged over the last three occasions.
+
+Surviving mutants
+-----------------
+
+The mutants check (``signoff run signoff/chest.toml --only mutants``, with its default draw and with ``--seed 2``)
+leaves the survivors below. A survivor is answered with a test wherever stimulus at the ports can make it change an
+output. For these we found none, and the check's proof does not finish on a design of this size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no stimulus shows it
+   * - Transform, ``forward_tag_write`` without ``fwd_valid && fwd_ready``
+     - Reconstruction raises fwd_frame_end only with fwd_valid, and holds both and the tag while fwd_ready is low. The
+       last sample of a frame can wait only while the two-entry feed holds samples 253 and 254 of the same frame, so
+       the transform is in that frame's record. The early write stores the tag that the accepted write stores a few
+       cycles later, and the tag is read only when the frame reaches the output, after both.
+   * - Transform, ``boundary_next`` at position 0 stuck at 0 while stalled
+     - A transform that stops at a frame boundary keeps its last choice, and runs a bubble frame when that choice was
+       none. Frames start up to one frame time later, with the same data in the same order. The bench does not check
+       cycle timing, and the figures stay within the stated bounds (latency 3,874 against 3,851 cycles, occasion
+       period unchanged).
+   * - Transform, Booth digit 6 of ``coefficient_imag`` in the second twiddle multiplier, term for the bits 011
+     - The coefficient is -(w_re + w_im), at most 5,793 in magnitude, so its bits 13 to 11 are never 011 (6,144 and
+       above).
+   * - Fitter, ``cordic_start`` without ``!cordic_busy``
+     - The start differs only when a correlation arrives while the CORDIC is busy. Passes run in the order A0, A1, B0,
+       A2, B1 and so on, at least 32 cycles each, so correlations come at least 42 cycles apart. A CORDIC run takes 17
+       cycles, and it waits only for the previous slope to be taken, which happens at the start of the B pass that
+       comes before the next A pass.
+   * - Fitter, bit 34 of the carry vector stuck at 0 in the upper sum of the gain scaler's adder
+     - The bit and a carry into bit 34 meet only in products far outside the 12-bit gain range, where the gain
+       saturates to the same value either way. A random search over 40 million operand pairs, drawn from the
+       reachable reciprocals with products near the gain range, found none. This is a search, not a proof.
+   * - Intake, ``kept_subcarriers`` and ``kept_context`` also written at a fragment's start
+     - Both are read only while kept_valid is set, and the start that sets it writes them. A later fragment's start
+       writes the values it was admitted with, which are the kept ones.
+   * - Intake, ``record_start`` stuck at 1 for a record's region context
+     - The region context comes from a register loaded at admission, and the next occasion is admitted only after the
+       one in progress has ended. Every later update of the record therefore loads the value it was started with.
+   * - Register core, ``request_dropped`` never set
+     - It matters only when the request falls during a track window read and rises again before the read ends. The
+       request falls only through a register reset, which lasts at least 24 clk_core cycles, while the read ends
+       within a few cycles, one more if a fit writes the track store.
 
 Not covered
 -----------
