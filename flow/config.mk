@@ -73,10 +73,23 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE AND REPAIR
+# BUFx12 and BUFx16f below a BUFx24 root, clusters of 20 flops within 40 um and a buffer every 80 um. With BUFx24
+# alone every level took about 30 ps over six levels, and the latency balancer then put two more BUFx24 in front of
+# the register tree to meet the clock gates' branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 80
+
 # Port budgets count from the built tree, so the SDC is read again after the tree and the repair runs there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CHEST_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CHEST_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export PRE_GLOBAL_ROUTE_TCL = $(CHEST_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHEST_FLOW)/post_global_route.tcl
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# FINISH
+# The fakeregfiles come without a layout, so the GDS merge would stop on them.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(CHEST_FLOW)/pre_final_report.tcl

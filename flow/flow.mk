@@ -12,7 +12,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-finish flow-ci flow-size flow-timing flow-picture flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-finish flow-ci flow-size flow-timing flow-picture flow-clock flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -65,3 +65,8 @@ flow-timing:
 FLOW_PICTURE_DB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
 flow-picture:
 	openroad -python -exit -no_init scripts/layout_picture.py $(FLOW_PICTURE_DB) runs/chest_place.png 800
+
+# Clock insertion delay by clock gate and the hold picture, from FLOW_CLOCK_DB
+FLOW_CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
+flow-clock:
+	CHEST_DB=$(abspath $(FLOW_CLOCK_DB)) $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report

@@ -1,7 +1,7 @@
 # PLACED TIMING
-# Reads a placed database with the committed SDC in mode flow and placement parasitics, and writes the violating
-# paths of each corner, one endpoint a line, for scripts/triage_timing.py. Clocks are propagated once the database
-# holds the tree builder's buffers.
+# Reads a placed database with the committed SDC in mode flow, and writes the violating paths of each corner, one
+# endpoint a line, for scripts/triage_timing.py. Parasitics come from the global routes if the database holds them,
+# else from placement. Clocks are propagated once the database holds the tree builder's buffers.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHEST_DB)
@@ -12,7 +12,11 @@ if {$::clock_tree_built} {
   set_wire_rc -clock -layer M5
 }
 read_sdc $::env(CHEST_SDC)
-estimate_parasitics -placement
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 report_design_area
 report_worst_slack -max -digits 1

@@ -1,26 +1,15 @@
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the nearest register that shared its net before the tree.
-foreach {iterm registers} $::chest_macro_clocks {
-  set pin [$iterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest ""
-  set distance 1e18
-  foreach register $registers {
-    set box [$register getBBox]
-    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $register
-    }
-  }
-  $iterm connect [[$nearest findITerm CLK] getNet]
-}
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
+# HOLD BUFFERS
+# The platform bars every *xp* cell, which takes the HB delay cells too. Hold repair gets them back, since HB4xp67
+# delays about 36 ps at FF against 15 ps for BUFx2.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the SDC is read again here.
 set ::clock_tree_built 1
 read_sdc $::env(CHEST_SDC)
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing_helper
 source [file join [file dirname [info script]] assoc_members.tcl]

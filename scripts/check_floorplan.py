@@ -229,6 +229,23 @@ def through_buffers(net, forward):
     return net
 
 
+def next_in_chain(net, end, depth=0):
+    """The next scan input after a net, through the hold buffers that repair puts in front of it, or "end"."""
+    if net.getName() == end.getName():
+        return "end"
+    inputs = [i for i in net.getITerms() if i.getMTerm().getName() == "SI"]
+    if inputs:
+        return inputs[0] if len(inputs) == 1 else None
+    if depth == 8:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and re.match(r"(BUF|HB)", iterm.getInst().getMaster().getName()):
+            found = next_in_chain(iterm.getInst().findITerm("Y").getNet(), end, depth + 1)
+            if found is not None:
+                return found
+    return None
+
+
 def check_chains(block):
     domains = clock_domains(block)
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
@@ -239,18 +256,20 @@ def check_chains(block):
         end = through_buffers(block.findBTerm(f"scan_out[{chain}]").getNet(), False)
         length = 0
         clocks = set()
-        while net is not None and net.getName() != end.getName():
-            following = [i for i in net.getITerms() if i.getMTerm().getName() == "SI"]
-            if len(following) != 1:
+        reached = False
+        while net is not None:
+            following = next_in_chain(net, end)
+            if following == "end":
+                reached = True
+            if following in (None, "end"):
                 break
-            inst = following[0].getInst()
+            inst = following.getInst()
             if inst.getName() in chained:
                 break
             chained.add(inst.getName())
             clocks.add(domains.get(inst.getName(), "none"))
             length += 1
             net = inst.findITerm("QN").getNet()
-        reached = net is not None and net.getName() == end.getName()
         check(reached and length > 0, f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
         want = "clk_reg" if chain >= CORE_CHAINS else "clk_core"
         check(clocks == {want}, f"chain {chain} mixes or misses its clock: {sorted(clocks)}")

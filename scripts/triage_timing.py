@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Sums the paths that flow/placed_timing.tcl wrote: worst slack and TNS per corner, check and clock, and the worst
-setup paths grouped by unit and by start and end register (the failing ones by unit, or the worst when none fails).
+"""Sums the paths that flow/placed_timing.tcl wrote: worst slack and TNS per corner, check and clock, the worst
+setup paths grouped by unit and by start and end register (the failing ones by unit, or the worst when none fails),
+and the failing hold endpoints by unit and by pin.
 
 Usage: triage_timing.py PATHS.tsv [count]
 """
@@ -49,6 +50,14 @@ def main():
         pairs = Counter((register(r["startpoint"]), register(r["endpoint"])) for r in worst)
         for (start, end), number in pairs.most_common():
             print(f"  {number:3d}  {start} -> {end}")
+
+        hold = [row for row in rows if row["corner"] == corner and row["check"] == "hold" and float(row["slack_ps"]) < 0]
+        if hold:
+            print(f"{corner}: failing hold endpoints by unit of start -> end, and by end pin")
+            for (start, end), number in Counter((unit(r["startpoint"]), unit(r["endpoint"])) for r in hold).most_common(count):
+                print(f"  {number:6d}  {start} -> {end}")
+            for pin, number in Counter(re.sub(r".*/", "", r["endpoint"]) for r in hold).most_common(5):
+                print(f"  {number:6d}  {pin}")
 
 
 if __name__ == "__main__":
