@@ -49,5 +49,6 @@ clock-to-output included. These runs used scripts outside the repository, so the
 
 The two forms are proved equal by k-induction (``formal/run_proof.sh N prove``) at 4 tracks (7 s) and 8 tracks
 (293 s). At 12 and 16 tracks the induction had not finished after 28 and 20 minutes, and a bounded check at 12 tracks
-passed cycles 0 to 22 from reset before it was stopped. The full-size proof is open. At 20 tracks the second-pass
+passed cycles 0 to 22 from reset before it was stopped. ABC's PDR engine (``formal/run_proof.sh 12 pdr``) ran
+for 90 minutes at 12 tracks without a result. The full-size proof is open. At 20 tracks the second-pass
 append reached -67 ps before timing repair, which stays to be checked if ``TRACKS`` rises above 12.

@@ -41,4 +41,29 @@ macros. The record of each run names its RTL.
      - none
      - not recorded
 
+   * - :doc:`clock_tree_tracks12`, placement
+     - detailed placement
+     - +50.9
+     - 0
+     - -14.9
+     - none
+     - none
+     - 30,009
+   * - :doc:`clock_tree_tracks12`, tree
+     - clock tree
+     - -13.8
+     - -19.0
+     - +9.8
+     - none
+     - none
+     - 31,458
+   * - :doc:`clock_tree_tracks12`, global route
+     - global route; detailed route stopped in its second pass
+     - -19.0 (scan_en path of mode flow only; -0.5 otherwise)
+     - -19.5
+     - +10.0
+     - 0
+     - 25,996 router markers, pass 2 unfinished
+     - 31,520
+
 Other records: :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

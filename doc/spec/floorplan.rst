@@ -84,7 +84,9 @@ Buffers that the timing-driven global placer and the repairs insert under ``u_as
 placer leaves them where the top level put them. ``flow/assoc_members.tcl`` adds each of them to the region's group
 and moves it to the nearest point of the region, after global placement and before every legalization. Adding them
 to the group alone is not enough. The detailed placer searches for a site only within its displacement limit of a
-cell's location, so it stops with DPL-0017 on a member that lies farther than that from the region.
+cell's location, so it stops with DPL-0017 on a member that lies farther than that from the region. Global route
+legalizes its own repairs, so ``flow/post_global_route.tcl`` runs the same step after it, legalizes again and routes
+the moved cells' nets again.
 
 Pins
 ----
@@ -172,6 +174,32 @@ which have no scan version.
 After global placement the scan flops of clk_core are cut into 15 strips of equal count from west to east and those
 of clk_reg into one. Each chain climbs the west half of its strip and returns down the east half, so both of its ends
 are at the south edge near its ports. SDFH has only QN, so the data inverts at every stage.
+
+Clock tree
+----------
+
+The clock enters at the south centre. The tree builder makes one H-tree for the registers on clk_core itself, one
+for the 51 clock gates, and a tree below each gate, and its latency balancer then delays the register tree to meet
+the gated branches. We give it BUFx12 and BUFx16f below a BUFx24 root, clusters of 20 flops within 40 um and a
+buffer every 80 um. Flops and clock buffers are LVT.
+
+Clock wires are estimated at the M5 figure (19 ohm/um) in every stage that times or repairs, and global routing puts
+clock nets on M4 to M7, so the tree is built, repaired and routed for the same wires. The platform's own clock figure
+is 51 ohm/um.
+
+The SRAM clock pins leave the net before the tree and come back after it (``flow/pre_cts.tcl`` and
+``flow/macro_clocks.tcl``). Each pin gets a buffer of its own beside the macro, of the same master as the nearest leaf
+buffer of its old net and fed from that leaf buffer's input. An SRAM is then clocked with its registers, where the
+tree builder's macro tree would clock it with the clock gates, 70 to 190 ps ahead of the registers at SS. The pin
+loads 25 fF, as much as fifty flops, so it is not hung on a leaf net directly. Hung at the end of a leaf net, one was
+clocked 100 ps after the registers.
+
+After global routing the registers are clocked 368 to 457 ps after the clock port at SS and 188 to 255 ps at FF, and
+the SRAMs 422 to 458 ps at SS.
+
+Hold repair after the tree may use the HB delay cells, which the platform's pattern for barred cells would otherwise
+take, and works to a margin of 10 ps on top of the SDC's hold uncertainty. ``make flow-clock`` prints the insertion
+delay of every clock group of a database after the tree, at SS and FF.
 
 Checks
 ------
