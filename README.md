@@ -11,29 +11,31 @@ registers are in `doc/interface.rst`.
 
 ## Status
 
-The block is **not signed off**. The RTL, model and bench are complete at 12 tracks, and the flow runs through
-placement. Clock tree, routing, GDS and the whole sign-off run have not been made yet. Open items are listed in
-`signoff/pending` and below.
+The block is **not signed off**. The RTL, model and bench are complete at 12 tracks, and the flow runs through the
+clock tree and global route. Detailed routing, GDS and the whole sign-off run have not been made yet. Open items are
+listed in `signoff/pending`.
 
 ## Targets and measured results
 
-| Target (requirements section 6 and 3) | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Sustained rate, worst cycles per occasion | 4,352 | 4,288 | 95df7d2, bench `+test=workload` |
 | Latency, last input to last output | 5,120 at 12 tracks | 3,851 | 95df7d2, bench `+test=latency` |
 | Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 95df7d2, bench `+test=same_context` |
 | Tracks per context | 12 to 20 | 12 | 95df7d2 |
-| Setup at SS, clk_core 1,017.25 ps | slack >= 0 | +18.1 ps after placement (ideal clocks); not yet routed | working tree after ff5a255, `runs/place_tracks12.rst` |
-| Hold at FF | slack >= 0 | -104.7 ps after the clock tree (open) | same run |
-| Outline | 1.4:1, west-east | 269.136 x 192.240 um die (1.400) | 458a874, `flow/config.mk` |
-| Starting utilization | 56% | 56.0% at the floorplan, 58.6% placed | `runs/place_tracks12.rst` |
-| SLVT share of cells | at most 25% | 10.7% | `runs/place_tracks12.rst` |
-| Pins: estimates west, output east, descriptors, registers south | sides | met (`scripts/check_floorplan.py`) | `runs/place_tracks12.rst` |
-| Signal layers M2 to M7, M8/M9 power | layers | set in `flow/config.mk`; not routed yet | 458a874 |
-| Synthesized cells | 100,000 (locked), about 50,000 estimated | 115,008 | `runs/place_tracks12.rst` |
+| Setup at SS, clk_core 1,017.25 ps | slack >= 0 | +50.9 ps placed (ideal clocks); -0.5 ps at global route, -19.0 ps on the scan_en path that only the flow's own mode times | RTL 95df7d2, flow fc4e8c3, `runs/clock_tree_tracks12.rst` |
+| Hold at FF | slack >= 0 | +10.0 ps at global route | same run |
+| Port registers within 5% of the period (50.9 ps) of the mean arrival | 50.9 ps | 74.2 ps at SS, 43 of 214 over (open) | same run, `scripts/check_targets.py` on `4_cts.odb` |
+| Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | `flow/config.mk` at 458a874 |
+| Starting utilization | 56% | 56.0% at the floorplan; 59.1% placed, 62.1% after global route | `runs/clock_tree_tracks12.rst` |
+| SLVT share of cells | at most 25% | 11.2% | `scripts/check_targets.py` on `4_cts.odb` |
+| Pin sides | estimates west, output east, the rest south | met (`scripts/check_floorplan.py`) | CI run of fc4e8c3 |
+| Synthesized cells | 100,000 ceiling, 50,000 estimated | 117,091 (open) | `runs/clock_tree_tracks12.rst` |
+| Scan shift, 16 chains | every chain shifts | 15 x 1,179 to 1,180 flops and 60 flops, all pass | `scripts/scan_shift.py` on `3_3_place_gp.odb` of the same run |
+| Four-state reset | no control output unknown | pass | `scripts/reset_sim.py` on the synthesized netlist of the same run |
+| Signal routing M2 to M7, M8/M9 power | layers | global route only; detailed route not finished | same run |
 | Static IR drop per rail | 3% | not run | |
-| Scan shift 100 MHz, 16 chains | all chains shift | 16 chains pass `scripts/scan_shift.py` on the placed netlist | working tree after ff5a255 |
-| DRC, LVS, antennas, sign-off timing with extraction | `signoff` | not run | |
+| Sign-off timing with extraction, DRC, LVS, antennas | `signoff` | not run | |
 
 ## Building and testing
 
