@@ -9,6 +9,11 @@ registers are in `doc/interface.rst`.
 
 ![Placed layout](runs/chest_place.png)
 
+The block after global route (269 x 192 um): profile macros in rows along the north and south edges, the track store in
+the centre, transform regfiles in the west corners and reorder buffers in the east corners, all in grey. Cells are
+coloured by unit: transform light blue, fitter dark blue, detector green, association orange-red in its fenced
+region, intake orange, reconstruction pink, reorder yellow, registers purple.
+
 ## Status
 
 The block is **not signed off**. The RTL, model and bench are complete at 12 tracks, and the flow runs through the
