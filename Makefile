@@ -2,11 +2,13 @@
 SIGNOFF := signoff run signoff/chest.toml
 PYTHON ?= python3
 
-.PHONY: all bench cases units proof ci ci-function ci-units ci-flow ci-early clean
+.PHONY: all bench cases units proof ci ci-function ci-units ci-flow ci-early signoff signoff-run signoff-own \
+  signoff-sources pin-order $(OWN_CHECKS) clean
 
 all: bench
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # FUNCTION
 bench:
@@ -48,5 +50,58 @@ ci-flow: flow-ci
 
 ci-early:
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci-early
+
+# SIGN-OFF
+# Revision A to GDS, then the sign-off command and the project's own checks on the routed database. Hours long,
+# so it stays out of CI. SIGNOFF_ARGS can add --record.
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_OUT = build/signoff/chest
+OWN_CHECKS = own-floorplan own-pins own-vt own-targets own-scan own-reset
+
+signoff: flow-finish
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-run:
+	$(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+signoff-own:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-floorplan:
+	openroad -python -exit -no_init scripts/check_floorplan.py $(FINAL_DB) flow/config.mk final
+
+# The pins as frozen with the RTL. The first line of each file names its source database.
+own-pins:
+	mkdir -p build/checks
+	openroad -python -exit -no_init scripts/pin_order.py $(FINAL_DB) build/checks/pin_order.txt
+	tail -n +2 doc/pin_order.txt >build/checks/pin_order_frozen.txt
+	tail -n +2 build/checks/pin_order.txt | diff build/checks/pin_order_frozen.txt -
+
+# Pin order at RTL freeze, from a routed database
+pin-order:
+	openroad -python -exit -no_init scripts/pin_order.py $(FINAL_DB) doc/pin_order.txt
+
+own-vt:
+	openroad -python -exit -no_init scripts/check_vt.py $(FINAL_DB)
+
+own-targets:
+	$(PYTHON) scripts/check_targets.py $(FINAL_DB) --spef $(FLOW_RESULTS)/6_final.spef
+
+own-scan:
+	$(PYTHON) scripts/scan_shift.py --odb $(FINAL_DB)
+
+own-reset:
+	$(PYTHON) scripts/reset_sim.py --odb $(FINAL_DB)
+
+# Bump feed points for the sign-off configuration's [power] table, from the routed grid
+signoff-sources:
+	CHEST_DB=$(abspath $(FINAL_DB)) CHEST_SOURCES=$(abspath build/power_sources.toml) \
+	  openroad -exit -no_init flow/bump_sources.tcl
 
 clean: flow-clean

@@ -295,3 +295,27 @@ Paths that are long by construction are pipelined in the RTL.
 * The profile read mux has three register levels (channel, row half, fitter).
 * The transform's output crosses the block to the reorder through two pipeline registers.
 * The association loop is a one-hot select over order bits computed a cycle ahead (:doc:`spec/association`).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 95df7d2, with ``TRACKS`` = 12. The files under ``rtl/`` have not changed since that
+commit, and any later change needs a reason from a report, a review or a failing test. The outline and the pins froze
+with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - Die
+     - 0 0 to 269.136 x 192.240 um (1.4 to 1, long side west to east)
+   * - Core
+     - 1.080 1.080 to 268.056 x 191.160 um
+   * - Pin order
+     - ``doc/pin_order.txt``: 40 pins west on M4, 40 east on M4, 151 south on M5, none north
+   * - Macros
+     - 21, placed by ``flow/floorplan.tcl`` (:doc:`spec/floorplan`)
+
+``make own-pins`` compares the pin order of the routed database with ``doc/pin_order.txt``, and
+``scripts/check_floorplan.py`` compares the outline with ``flow/config.mk``.

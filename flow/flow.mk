@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/chest/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/chest/base
-NUM_CORES ?= 8
+# Detailed routing repeats exactly only at one thread count, and the routed results come from 12.
+NUM_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Holds a placed chest database and the flow settings to the floorplan and scan targets.
 
-Run inside OpenROAD: openroad -python -exit -no_init scripts/check_floorplan.py DATABASE flow/config.mk [global]
+Run inside OpenROAD: openroad -python -exit -no_init scripts/check_floorplan.py DATABASE flow/config.mk [global|final]
 
 With 'global' the database comes from global placement, where other cells still overlap macros and the region, so
-only the association cells' own place is judged there.
+only the association cells' own place is judged there. The starting utilization is judged there too. With 'final'
+the database is routed, and its utilization, which repair and hold buffers have raised, is printed but not judged,
+since the specification sets only the starting figure.
 """
 import re
 import sys
@@ -60,7 +62,7 @@ def check_outline(block, settings):
     return die, core
 
 
-def check_utilization(block, core):
+def check_utilization(block, core, judged):
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -69,7 +71,7 @@ def check_utilization(block, core):
         area += microns(master.getWidth(), block) * microns(master.getHeight(), block)
     used = area / ((core[2] - core[0]) * (core[3] - core[1]))
     print(f"check_floorplan: utilization {100 * used:.1f}% of the core")
-    check(UTILIZATION[0] <= used <= UTILIZATION[1],
+    check(not judged or UTILIZATION[0] <= used <= UTILIZATION[1],
           f"utilization {100 * used:.1f}% is outside {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
 
 
@@ -308,14 +310,15 @@ def check_layers(block, settings):
 
 def main():
     database_path, config_path = sys.argv[1], sys.argv[2]
-    legal = sys.argv[3:] != ["global"]
+    stage = sys.argv[3] if len(sys.argv) > 3 else "placed"
+    legal = stage != "global"
     settings = read_config(config_path)
     db = odb.dbDatabase.create()
     odb.read_db(db, database_path)
     block = db.getChip().getBlock()
 
     die, core = check_outline(block, settings)
-    check_utilization(block, core)
+    check_utilization(block, core, stage != "final")
     boxes = check_macros(block, core)
     check_keepouts(block, boxes, legal)
     check_pins(block, die)

@@ -45,3 +45,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# CROSSINGS
+# The register port is a four-phase handshake. The request level and the done level each cross on a two-flop
+# synchronizer, and the address, write flag and data beside them are held steady until the other side has seen
+# the level, so each side takes them only when its synchronized level changes.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.request", "u_regs.u_core.done"]
+reason = "request and done levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.request_addr", "u_regs.u_port.request_write", "u_regs.u_port.request_wdata"]
+reason = "held by clk_reg from the request until the done level returns; clk_core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.done_rdata"]
+reason = "held by clk_core from done until the request falls; clk_reg takes it on the synchronized done"
+
+# Resets assert at once and release through their own domain's synchronizer. In test mode the pin drives the
+# reset directly, so the entries cover mode func only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset of clk_core, released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.first_stage", "u_reg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset of clk_reg, released through u_reg_reset_sync"
+
+# BUMP FEED POINTS
+# Written by flow/bump_sources.tcl from the routed database (make signoff-sources); the grid and the outline fix them.
+[power]
+sources.VDD = [["M9", 22.080, 2.620], ["M9", 22.080, 8.620], ["M9", 22.080, 14.620], ["M9", 22.080, 52.620], ["M9", 22.080, 58.620], ["M9", 22.080, 64.620], ["M9", 22.080, 102.620], ["M9", 22.080, 108.620], ["M9", 22.080, 114.620], ["M9", 22.080, 152.620], ["M9", 22.080, 158.620], ["M9", 22.080, 164.620], ["M9", 70.080, 2.620], ["M9", 70.080, 8.620], ["M9", 70.080, 14.620], ["M9", 70.080, 52.620], ["M9", 70.080, 58.620], ["M9", 70.080, 64.620], ["M9", 70.080, 102.620], ["M9", 70.080, 108.620], ["M9", 70.080, 114.620], ["M9", 70.080, 152.620], ["M9", 70.080, 158.620], ["M9", 70.080, 164.620], ["M9", 118.080, 2.620], ["M9", 118.080, 8.620], ["M9", 118.080, 14.620], ["M9", 118.080, 52.620], ["M9", 118.080, 58.620], ["M9", 118.080, 64.620], ["M9", 118.080, 102.620], ["M9", 118.080, 108.620], ["M9", 118.080, 114.620], ["M9", 118.080, 152.620], ["M9", 118.080, 158.620], ["M9", 118.080, 164.620], ["M9", 166.080, 2.620], ["M9", 166.080, 8.620], ["M9", 166.080, 14.620], ["M9", 178.080, 2.620], ["M9", 178.080, 8.620], ["M9", 178.080, 14.620], ["M9", 166.080, 52.620], ["M9", 166.080, 58.620], ["M9", 166.080, 64.620], ["M9", 178.080, 52.620], ["M9", 178.080, 58.620], ["M9", 178.080, 64.620], ["M9", 166.080, 102.620], ["M9", 166.080, 108.620], ["M9", 166.080, 114.620], ["M9", 178.080, 102.620], ["M9", 178.080, 108.620], ["M9", 178.080, 114.620], ["M9", 166.080, 152.620], ["M9", 166.080, 158.620], ["M9", 166.080, 164.620], ["M9", 178.080, 152.620], ["M9", 178.080, 158.620], ["M9", 178.080, 164.620], ["M9", 226.080, 2.620], ["M9", 226.080, 8.620], ["M9", 226.080, 14.620], ["M9", 226.080, 52.620], ["M9", 226.080, 58.620], ["M9", 226.080, 64.620], ["M9", 226.080, 102.620], ["M9", 226.080, 108.620], ["M9", 226.080, 114.620], ["M9", 226.080, 152.620], ["M9", 226.080, 158.620], ["M9", 226.080, 164.620]]
+sources.VSS = [["M9", 40.080, 27.620], ["M9", 40.080, 33.620], ["M9", 40.080, 39.620], ["M9", 52.080, 27.620], ["M9", 52.080, 33.620], ["M9", 52.080, 39.620], ["M9", 40.080, 77.620], ["M9", 40.080, 83.620], ["M9", 40.080, 89.620], ["M9", 52.080, 77.620], ["M9", 52.080, 83.620], ["M9", 52.080, 89.620], ["M9", 40.080, 127.620], ["M9", 40.080, 133.620], ["M9", 40.080, 139.620], ["M9", 52.080, 127.620], ["M9", 52.080, 133.620], ["M9", 52.080, 139.620], ["M9", 40.080, 177.620], ["M9", 40.080, 183.620], ["M9", 40.080, 189.620], ["M9", 52.080, 177.620], ["M9", 52.080, 183.620], ["M9", 52.080, 189.620], ["M9", 100.080, 27.620], ["M9", 100.080, 33.620], ["M9", 100.080, 39.620], ["M9", 100.080, 77.620], ["M9", 100.080, 83.620], ["M9", 100.080, 89.620], ["M9", 100.080, 127.620], ["M9", 100.080, 133.620], ["M9", 100.080, 139.620], ["M9", 100.080, 177.620], ["M9", 100.080, 183.620], ["M9", 100.080, 189.620], ["M9", 148.080, 27.620], ["M9", 148.080, 33.620], ["M9", 148.080, 39.620], ["M9", 148.080, 77.620], ["M9", 148.080, 83.620], ["M9", 148.080, 89.620], ["M9", 148.080, 127.620], ["M9", 148.080, 133.620], ["M9", 148.080, 139.620], ["M9", 148.080, 177.620], ["M9", 148.080, 183.620], ["M9", 148.080, 189.620], ["M9", 196.080, 27.620], ["M9", 196.080, 33.620], ["M9", 196.080, 39.620], ["M9", 196.080, 77.620], ["M9", 196.080, 83.620], ["M9", 196.080, 89.620], ["M9", 196.080, 127.620], ["M9", 196.080, 133.620], ["M9", 196.080, 139.620], ["M9", 196.080, 177.620], ["M9", 196.080, 183.620], ["M9", 196.080, 189.620], ["M9", 244.080, 27.620], ["M9", 244.080, 33.620], ["M9", 244.080, 39.620], ["M9", 244.080, 77.620], ["M9", 244.080, 83.620], ["M9", 244.080, 89.620], ["M9", 244.080, 127.620], ["M9", 244.080, 133.620], ["M9", 244.080, 139.620], ["M9", 244.080, 177.620], ["M9", 244.080, 183.620], ["M9", 244.080, 189.620]]
+
