@@ -1,7 +1,7 @@
 # BUMP FEED POINTS
 # The SoC's bumps are 16 um pads, each rail on a 50 um grid and VSS offset by half a pitch in both directions, with
 # the array centred on the block. Every M9 strap of a pad's net that runs under the pad gets feed points at the pad's
-# centre and 6 um to either side, written as the [power] sources of the sign-off configuration.
+# centre and 6 um to either side, where the strap reaches, written as the [power] sources of the sign-off configuration.
 read_db $::env(CHEST_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,7 +23,8 @@ foreach net_name {VDD VSS} offset {0.0 25.0} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
-      lappend straps [list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}]]
+      lappend straps [list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}] \
+        [expr {[$shape yMin] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
     }
   }
   set points {}
@@ -32,10 +33,13 @@ foreach net_name {VDD VSS} offset {0.0 25.0} {
       set x [expr {$x0 + $offset + $column * $pitch}]
       set y [expr {$y0 + $offset + $row * $pitch}]
       foreach strap [lsort -unique $straps] {
-        lassign $strap left right
+        lassign $strap left right bottom top
         if {$left < $x - $pad / 2 || $right > $x + $pad / 2} continue
+        # The straps stop short of the die edge, so a pad of the outer rows may cover only part of one.
         foreach dy {-6.0 0.0 6.0} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {$y + $dy}]]
+          set point_y [expr {$y + $dy}]
+          if {$point_y < $bottom || $point_y > $top} continue
+          lappend points [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $point_y]
         }
       }
     }

@@ -62,10 +62,10 @@ flow-timing:
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing
 	python3 scripts/triage_timing.py $(FLOW_PATHS)
 
-# Layout picture of a placed database, cells coloured by unit
-FLOW_PICTURE_DB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
+# Layout picture of the routed database, cells coloured by unit
+FLOW_PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
 flow-picture:
-	openroad -python -exit -no_init scripts/layout_picture.py $(FLOW_PICTURE_DB) runs/chest_place.png 800
+	openroad -python -exit -no_init scripts/layout_picture.py $(FLOW_PICTURE_DB) runs/chest_layout.png 800
 
 # Clock insertion delay by clock gate and the hold picture, from FLOW_CLOCK_DB
 FLOW_CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb

@@ -66,4 +66,13 @@ macros. The record of each run names its RTL.
      - 25,996 router markers, pass 2 unfinished
      - 31,520
 
+   * - :doc:`route_signoff_tracks12`
+     - GDS, whole sign-off run in both modes
+     - +12.2 (func, sign-off at SS)
+     - 0
+     - +0.5 (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged
+     - 31,521
+
 Other records: :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

@@ -167,7 +167,9 @@ def check_keepouts(block, boxes, legal):
             if macro[0] < x < macro[2] and macro[1] < y < macro[3]:
                 inside += 1
                 break
-        if not inst.getName().startswith("u_assoc/") and not inst.isFixed():
+        # Taps, fill and decap cells are laid everywhere and carry no logic
+        physical = inst.getMaster().getType() in ("CORE_WELLTAP", "CORE_SPACER")
+        if not inst.getName().startswith("u_assoc/") and not inst.isFixed() and not physical:
             strangers += fence[0] <= x <= fence[2] and fence[1] <= y <= fence[3]
     check(inside == 0, f"{inside} cells sit on macros")
     check(strangers == 0, f"{strangers} other cells lie inside assoc_region")

@@ -84,6 +84,19 @@ reason = "asynchronous reset of clk_reg, released through u_reg_reset_sync"
 # BUMP FEED POINTS
 # Written by flow/bump_sources.tcl from the routed database (make signoff-sources); the grid and the outline fix them.
 [power]
-sources.VDD = [["M9", 22.080, 2.620], ["M9", 22.080, 8.620], ["M9", 22.080, 14.620], ["M9", 22.080, 52.620], ["M9", 22.080, 58.620], ["M9", 22.080, 64.620], ["M9", 22.080, 102.620], ["M9", 22.080, 108.620], ["M9", 22.080, 114.620], ["M9", 22.080, 152.620], ["M9", 22.080, 158.620], ["M9", 22.080, 164.620], ["M9", 70.080, 2.620], ["M9", 70.080, 8.620], ["M9", 70.080, 14.620], ["M9", 70.080, 52.620], ["M9", 70.080, 58.620], ["M9", 70.080, 64.620], ["M9", 70.080, 102.620], ["M9", 70.080, 108.620], ["M9", 70.080, 114.620], ["M9", 70.080, 152.620], ["M9", 70.080, 158.620], ["M9", 70.080, 164.620], ["M9", 118.080, 2.620], ["M9", 118.080, 8.620], ["M9", 118.080, 14.620], ["M9", 118.080, 52.620], ["M9", 118.080, 58.620], ["M9", 118.080, 64.620], ["M9", 118.080, 102.620], ["M9", 118.080, 108.620], ["M9", 118.080, 114.620], ["M9", 118.080, 152.620], ["M9", 118.080, 158.620], ["M9", 118.080, 164.620], ["M9", 166.080, 2.620], ["M9", 166.080, 8.620], ["M9", 166.080, 14.620], ["M9", 178.080, 2.620], ["M9", 178.080, 8.620], ["M9", 178.080, 14.620], ["M9", 166.080, 52.620], ["M9", 166.080, 58.620], ["M9", 166.080, 64.620], ["M9", 178.080, 52.620], ["M9", 178.080, 58.620], ["M9", 178.080, 64.620], ["M9", 166.080, 102.620], ["M9", 166.080, 108.620], ["M9", 166.080, 114.620], ["M9", 178.080, 102.620], ["M9", 178.080, 108.620], ["M9", 178.080, 114.620], ["M9", 166.080, 152.620], ["M9", 166.080, 158.620], ["M9", 166.080, 164.620], ["M9", 178.080, 152.620], ["M9", 178.080, 158.620], ["M9", 178.080, 164.620], ["M9", 226.080, 2.620], ["M9", 226.080, 8.620], ["M9", 226.080, 14.620], ["M9", 226.080, 52.620], ["M9", 226.080, 58.620], ["M9", 226.080, 64.620], ["M9", 226.080, 102.620], ["M9", 226.080, 108.620], ["M9", 226.080, 114.620], ["M9", 226.080, 152.620], ["M9", 226.080, 158.620], ["M9", 226.080, 164.620]]
-sources.VSS = [["M9", 40.080, 27.620], ["M9", 40.080, 33.620], ["M9", 40.080, 39.620], ["M9", 52.080, 27.620], ["M9", 52.080, 33.620], ["M9", 52.080, 39.620], ["M9", 40.080, 77.620], ["M9", 40.080, 83.620], ["M9", 40.080, 89.620], ["M9", 52.080, 77.620], ["M9", 52.080, 83.620], ["M9", 52.080, 89.620], ["M9", 40.080, 127.620], ["M9", 40.080, 133.620], ["M9", 40.080, 139.620], ["M9", 52.080, 127.620], ["M9", 52.080, 133.620], ["M9", 52.080, 139.620], ["M9", 40.080, 177.620], ["M9", 40.080, 183.620], ["M9", 40.080, 189.620], ["M9", 52.080, 177.620], ["M9", 52.080, 183.620], ["M9", 52.080, 189.620], ["M9", 100.080, 27.620], ["M9", 100.080, 33.620], ["M9", 100.080, 39.620], ["M9", 100.080, 77.620], ["M9", 100.080, 83.620], ["M9", 100.080, 89.620], ["M9", 100.080, 127.620], ["M9", 100.080, 133.620], ["M9", 100.080, 139.620], ["M9", 100.080, 177.620], ["M9", 100.080, 183.620], ["M9", 100.080, 189.620], ["M9", 148.080, 27.620], ["M9", 148.080, 33.620], ["M9", 148.080, 39.620], ["M9", 148.080, 77.620], ["M9", 148.080, 83.620], ["M9", 148.080, 89.620], ["M9", 148.080, 127.620], ["M9", 148.080, 133.620], ["M9", 148.080, 139.620], ["M9", 148.080, 177.620], ["M9", 148.080, 183.620], ["M9", 148.080, 189.620], ["M9", 196.080, 27.620], ["M9", 196.080, 33.620], ["M9", 196.080, 39.620], ["M9", 196.080, 77.620], ["M9", 196.080, 83.620], ["M9", 196.080, 89.620], ["M9", 196.080, 127.620], ["M9", 196.080, 133.620], ["M9", 196.080, 139.620], ["M9", 196.080, 177.620], ["M9", 196.080, 183.620], ["M9", 196.080, 189.620], ["M9", 244.080, 27.620], ["M9", 244.080, 33.620], ["M9", 244.080, 39.620], ["M9", 244.080, 77.620], ["M9", 244.080, 83.620], ["M9", 244.080, 89.620], ["M9", 244.080, 127.620], ["M9", 244.080, 133.620], ["M9", 244.080, 139.620], ["M9", 244.080, 177.620], ["M9", 244.080, 183.620], ["M9", 244.080, 189.620]]
+sources.VDD = [["M9", 22.080, 14.620], ["M9", 22.080, 52.620], ["M9", 22.080, 58.620], ["M9", 22.080, 64.620], ["M9", 22.080, 102.620], ["M9", 22.080, 108.620], ["M9", 22.080, 114.620], ["M9", 22.080, 152.620], ["M9", 22.080, 158.620], ["M9", 22.080, 164.620], ["M9", 70.080, 14.620], ["M9", 70.080, 52.620], ["M9", 70.080, 58.620], ["M9", 70.080, 64.620], ["M9", 70.080, 102.620], ["M9", 70.080, 108.620], ["M9", 70.080, 114.620], ["M9", 70.080, 152.620], ["M9", 70.080, 158.620], ["M9", 70.080, 164.620], ["M9", 118.080, 14.620], ["M9", 118.080, 52.620], ["M9", 118.080, 58.620], ["M9", 118.080, 64.620], ["M9", 118.080, 102.620], ["M9", 118.080, 108.620], ["M9", 118.080, 114.620], ["M9", 118.080, 152.620], ["M9", 118.080, 158.620], ["M9", 118.080, 164.620], ["M9", 166.080, 14.620], ["M9", 178.080, 14.620], ["M9", 166.080, 52.620], ["M9", 166.080, 58.620], ["M9", 166.080, 64.620], ["M9", 178.080, 52.620], ["M9", 178.080, 58.620], ["M9", 178.080, 64.620], ["M9", 166.080, 102.620], ["M9", 166.080, 108.620], ["M9", 166.080, 114.620], ["M9", 178.080, 102.620], ["M9", 178.080, 108.620], ["M9", 178.080, 114.620], ["M9", 166.080, 152.620], ["M9", 166.080, 158.620], ["M9", 166.080, 164.620], ["M9", 178.080, 152.620], ["M9", 178.080, 158.620], ["M9", 178.080, 164.620], ["M9", 226.080, 14.620], ["M9", 226.080, 52.620], ["M9", 226.080, 58.620], ["M9", 226.080, 64.620], ["M9", 226.080, 102.620], ["M9", 226.080, 108.620], ["M9", 226.080, 114.620], ["M9", 226.080, 152.620], ["M9", 226.080, 158.620], ["M9", 226.080, 164.620]]
+sources.VSS = [["M9", 40.080, 27.620], ["M9", 40.080, 33.620], ["M9", 40.080, 39.620], ["M9", 52.080, 27.620], ["M9", 52.080, 33.620], ["M9", 52.080, 39.620], ["M9", 40.080, 77.620], ["M9", 40.080, 83.620], ["M9", 40.080, 89.620], ["M9", 52.080, 77.620], ["M9", 52.080, 83.620], ["M9", 52.080, 89.620], ["M9", 40.080, 127.620], ["M9", 40.080, 133.620], ["M9", 40.080, 139.620], ["M9", 52.080, 127.620], ["M9", 52.080, 133.620], ["M9", 52.080, 139.620], ["M9", 40.080, 177.620], ["M9", 40.080, 183.620], ["M9", 52.080, 177.620], ["M9", 52.080, 183.620], ["M9", 100.080, 27.620], ["M9", 100.080, 33.620], ["M9", 100.080, 39.620], ["M9", 100.080, 77.620], ["M9", 100.080, 83.620], ["M9", 100.080, 89.620], ["M9", 100.080, 127.620], ["M9", 100.080, 133.620], ["M9", 100.080, 139.620], ["M9", 100.080, 177.620], ["M9", 100.080, 183.620], ["M9", 148.080, 27.620], ["M9", 148.080, 33.620], ["M9", 148.080, 39.620], ["M9", 148.080, 77.620], ["M9", 148.080, 83.620], ["M9", 148.080, 89.620], ["M9", 148.080, 127.620], ["M9", 148.080, 133.620], ["M9", 148.080, 139.620], ["M9", 148.080, 177.620], ["M9", 148.080, 183.620], ["M9", 196.080, 27.620], ["M9", 196.080, 33.620], ["M9", 196.080, 39.620], ["M9", 196.080, 77.620], ["M9", 196.080, 83.620], ["M9", 196.080, 89.620], ["M9", 196.080, 127.620], ["M9", 196.080, 133.620], ["M9", 196.080, 139.620], ["M9", 196.080, 177.620], ["M9", 196.080, 183.620], ["M9", 244.080, 27.620], ["M9", 244.080, 33.620], ["M9", 244.080, 39.620], ["M9", 244.080, 77.620], ["M9", 244.080, 83.620], ["M9", 244.080, 89.620], ["M9", 244.080, 127.620], ["M9", 244.080, 133.620], ["M9", 244.080, 139.620], ["M9", 244.080, 177.620], ["M9", 244.080, 183.620]]
 
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[16]",
+  "desc_data[17]", "desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]", "desc_data[22]",
+  "desc_data[23]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]",
+  "desc_data[29]", "desc_data[30]", "desc_data[31]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]",
+  "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+  "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+  "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+  "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reserved bits: the descriptor uses [10:0], and no register has a writable field above bit 7"

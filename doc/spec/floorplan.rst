@@ -159,7 +159,14 @@ them with V4 vias.
 V6 cuts are placed 0.078 um apart and V8 cuts 0.114 um apart, as the rule deck requires. The SoC feeds the block
 through 16 um bumps with each rail on a 50 um grid, VSS offset by half a pitch in both directions and the array
 centred on the block. ``flow/bump_sources.tcl`` writes the feed points for static IR drop: every M9 strap of a pad's
-net under the pad gets points at the pad's centre and 6 um to either side.
+net under the pad gets points at the pad's centre and 6 um to either side, where the strap reaches. The M9 straps
+stop about 8 um short of the die edge, so pads of the outer rows feed fewer points.
+
+The first routed database dropped 5.8% on VDD and 5.2% on VSS, against 3%. Above M4 every metal of the kit has about
+0.4 ohm a square, so the M8 and M9 straps of 1.6 um limit the current to the bumps, and the regfile in the south-west
+corner, 17 um from the nearest VDD pad, drops most. Trials on a copy (``runs/route_signoff_tracks12.rst``) brought the
+block to 3.6% with M8 and M9 straps of 4.0 um, M7 of 1.9 um and M9 reaching the core edge, with the corner regfile
+still over. The grid above is therefore not final.
 
 Signals route on M2 to M7. M8 and M9 carry only the grid.
 
@@ -206,7 +213,10 @@ Checks
 
 ``scripts/check_floorplan.py`` holds a placed database and ``flow/config.mk`` to the outline, utilization, macro
 places and orientations, keep-outs, the association region, pin sides and layers, the chains and the routing layers.
+It judges the starting utilization at global placement (50 to 62%). On the routed database (``final``) it prints the
+utilization without judging it, since repair and hold buffers raise it and the specification sets only the starting
+figure.
 ``scripts/check_vt.py`` holds the cells to at most 25% SLVT, with flops and clock cells in LVT.
 ``make flow-timing`` writes each corner's worst and failing paths of a placed database, and
-``scripts/triage_timing.py`` sums them by clock, unit and register. ``make flow-picture`` draws the placed cells by
-unit, the macros and the association region.
+``scripts/triage_timing.py`` sums them by clock, unit and register. ``make flow-picture`` draws the cells of the routed
+database by unit, the macros and the association region.

@@ -304,6 +304,21 @@ output. For these we found none, and the check's proof does not finish on a desi
        request falls only through a register reset, which lasts at least 24 clk_core cycles, while the read ends
        within a few cycles, one more if a fit writes the track store.
 
+Netlist checks of our own
+-------------------------
+
+Two short simulations run on the routed netlist (``make signoff-own``), besides the sign-off command's gate-level
+runs.
+
+- ``scripts/reset_sim.py`` runs Icarus in four states from an all-X start. Both resets are held for their minimum
+  length, then the inputs stay idle. est_ready, desc_ready and rec_valid must be 0 while their side is in reset and
+  known after it, rec_last and reg_ack must be known, and reg_ack and reg_rdata must be 0 while clk_reg's side is in
+  reset. Payloads are reported only, since they mean nothing while their valid is low. scan_out is reported and not
+  judged, because the interface leaves it unspecified in mode func. Each chain ends on a data flop that has no reset,
+  so 15 of the 16 scan outputs are X in the routed netlist. ``--inject-x`` drives rst_core_n X and must fail.
+- ``scripts/scan_shift.py`` traces every chain in the netlist and shifts a pattern through it with scan_en and
+  test_mode high, checking each bit at scan_out. ``--break link`` and ``--break enable`` cut chain 0 and must fail.
+
 Not covered
 -----------
 

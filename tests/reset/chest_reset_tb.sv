@@ -125,6 +125,10 @@ module chest_reset_tb;
     if ($isunknown({rec_data, rec_antenna, rec_context})) begin
       $display("reset_sim: note rec_data, rec_antenna or rec_context holds X while rec_valid is low");
     end
+    // In mode func scan_out is not specified, and each chain ends on whichever flop placement put last.
+    if ($isunknown(scan_out)) begin
+      $display("reset_sim: note scan_out holds X in mode func");
+    end
     $display("reset_sim: %0d clk_core and %0d clk_reg cycles after release, %0d unknown or wrong samples",
              core_released, reg_released, failures);
     $display("reset_sim: %s", failures == 0 ? "PASS" : "FAIL");
@@ -143,7 +147,6 @@ module chest_reset_tb;
     end
     if (core_released > SETTLE_EDGES) begin
       judge(3, "rec_last", 1, rec_last, 1'b0);
-      judge(4, "scan_out", 16, scan_out, 1'b0);
     end
     if (core_released == cycles) begin
       finish();

@@ -7,20 +7,28 @@ per-antenna gain over the last eight occasions, and rebuilds the frequency respo
 runs at 983.04 MHz in ASAP7 with 21 SRAM macros. The specification is `doc/specification.rst`, and the ports and
 registers are in `doc/interface.rst`.
 
-![Placed layout](runs/chest_place.png)
+![Routed layout](runs/chest_layout.png)
 
-The block after global route (269 x 192 um): profile macros in rows along the north and south edges, the track store in
-the centre, transform regfiles in the west corners and reorder buffers in the east corners, all in grey. Cells are
+The routed block (269 x 192 um): profile macros in rows along the north and south edges, the track store in the
+centre, transform regfiles in the west corners and reorder buffers in the east corners, all in grey. Cells are
 coloured by unit: transform light blue, fitter dark blue, detector green, association orange-red in its fenced
 region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-The block is **not signed off**. The RTL, model and bench are complete at 12 tracks, and the flow runs through the
-clock tree and global route. Detailed routing, GDS and the whole sign-off run have not been made yet. Open items are
-listed in `signoff/pending`.
+The block is **not signed off**. Revision A is routed to GDS and has had a whole sign-off run in both modes
+(`runs/route_signoff_tracks12.rst`). Setup and hold are met in every mode and corner, and routing, DRC, LVS,
+crossings, equivalence and the gate-level runs pass. Static IR drop, the scan output buffers, the clock slew at TT,
+the port budgets that the locked limits leave out, the RTL-to-netlist comparison and the cell count are open. Every
+open item is listed in `signoff/pending` with its figure. Revision B has not been started.
+
+RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
+1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
 
 ## Targets and measured results
+
+Figures of the routed database come from the sign-off runs of `runs/route_signoff_tracks12.rst` (layout of RTL
+95df7d2 and flow fc4e8c3, configuration of commit 7e20d1d and later), unless another run is named.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -28,19 +36,24 @@ listed in `signoff/pending`.
 | Latency, last input to last output | 5,120 at 12 tracks | 3,851 | 95df7d2, bench `+test=latency` |
 | Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 95df7d2, bench `+test=same_context` |
 | Tracks per context | 12 to 20 | 12 | 95df7d2 |
-| Setup at SS, clk_core 1,017.25 ps | slack >= 0 | +50.9 ps placed (ideal clocks); -0.5 ps at global route, -19.0 ps on the scan_en path that only the flow's own mode times | RTL 95df7d2, flow fc4e8c3, `runs/clock_tree_tracks12.rst` |
-| Hold at FF | slack >= 0 | +10.0 ps at global route | same run |
-| Port registers within 5% of the period (50.9 ps) of the mean arrival | 50.9 ps | 74.2 ps at SS, 43 of 214 over (open) | same run, `scripts/check_targets.py` on `4_cts.odb` |
-| Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | `flow/config.mk` at 458a874 |
-| Starting utilization | 56% | 56.0% at the floorplan; 59.1% placed, 62.1% after global route | `runs/clock_tree_tracks12.rst` |
-| SLVT share of cells | at most 25% | 11.2% | `scripts/check_targets.py` on `4_cts.odb` |
-| Pin sides | estimates west, output east, the rest south | met (`scripts/check_floorplan.py`) | CI run of fc4e8c3 |
-| Synthesized cells | 100,000 ceiling, 50,000 estimated | 117,091 (open) | `runs/clock_tree_tracks12.rst` |
-| Scan shift, 16 chains | every chain shifts | 15 x 1,179 to 1,180 flops and 60 flops, all pass | `scripts/scan_shift.py` on `3_3_place_gp.odb` of the same run |
-| Four-state reset | no control output unknown | pass | `scripts/reset_sim.py` on the synthesized netlist of the same run |
-| Signal routing M2 to M7, M8/M9 power | layers | global route only; detailed route not finished | same run |
-| Static IR drop per rail | 3% | not run | |
-| Sign-off timing with extraction, DRC, LVS, antennas | `signoff` | not run | |
+| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +12.2 ps in func, +604 ps in shift | sign-off run |
+| Hold at FF | slack >= 0 | +0.5 ps in func; shift met | sign-off run |
+| Port registers within 5% of the period of their mean arrival | 50.9 ps | 26.1 ps at SS, 28.7 ps at FF | sign-off run; `scripts/check_targets.py` on `6_final.odb` |
+| Clock slew at the sinks | 60 ps at TT | 65.5 ps on 7 pins (open) | sign-off run |
+| Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | `flow/config.mk`, frozen |
+| Starting utilization | 56% | 56.0% at the floorplan; 62.5% routed | `runs/clock_tree_tracks12.rst`; sign-off run |
+| SLVT share of cells | at most 25% | 11.2% | `scripts/check_vt.py` on `6_final.odb` |
+| Flops and clock cells LVT | floorplan rule | met but for 348 dummy loads of the tree (open) | `scripts/check_vt.py` on `6_final.odb` |
+| Pin sides and order | estimates west, output east, the rest south | met, order as frozen | `scripts/check_floorplan.py`, `make own-pins` on `6_final.odb` |
+| Synthesized cells | 100,000 ceiling, 50,000 estimated | 117,070, 108,695 without buffers and ties (open) | sign-off run |
+| Cells as placed | 50,000 estimated | 123,575 (open) | `scripts/check_targets.py` on `6_final.odb` |
+| Scan shift, 16 chains | every chain shifts | 15 x 1,179 to 1,180 flops and 60 flops, all pass | `scripts/scan_shift.py` on `6_final.odb` |
+| Four-state reset | no control output unknown | pass | `scripts/reset_sim.py` on `6_final.odb` |
+| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers, 588 um on M7 | sign-off run |
+| DRC, LVS, antennas | `signoff` | DRC and LVS pass; the kit has no antenna rules | sign-off run |
+| Static IR drop per rail | 3% | VDD 5.80%, VSS 5.16% (open) | sign-off run |
+| Power in the workload | stated only | 162.9 mW, 126.5 mW of it in the macros (Liberty and 3 mW each) | sign-off run |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | sign-off run |
 
 ## Building and testing
 
@@ -55,7 +68,13 @@ checks, and the sign-off command's early checks on the placed database. It print
 | `make units` | unit tests of each unit against the model |
 | `make flow-synth`, `flow-floorplan`, `flow-place` | flow stages, databases under `build/flow/results/asap7/chest/base/` |
 | `make flow-ci` | flow through global placement with its checks |
+| `make flow-cts`, `flow-route`, `flow-finish` | clock tree, routing, fill, final report and GDS |
+| `make signoff` | revision A to GDS, then `make signoff-run` (the sign-off command, every check) and `make signoff-own` (the project's own checks on the routed database) |
+| `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC of each mode, pin order |
+| `make pin-order` | writes `doc/pin_order.txt` from the routed database; `make own-pins` compares them |
 
-`build/` may be a link to a folder elsewhere. Tools needed, all installed on the build machine: the `signoff` command
+Detailed routing needs about 43 GB of memory and took 56 minutes at 12 threads. Its result repeats at a fixed thread
+count, and the routed figures come from `NUM_CORES` = 12, the default in `flow/flow.mk`. `build/` may be a link to a
+folder elsewhere. Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, Yosys with its SystemVerilog
 reader, OpenROAD, Verilator 5, Icarus Verilog, SymbiYosys, KLayout and Python 3 with numpy.
