@@ -11,17 +11,19 @@ set grid_m6_spacing 0.096
 set grid_m6_pitch 5.4
 set grid_m6_offset 0.513
 
-set grid_m7_width 0.544
-set grid_m7_spacing 0.544
+set grid_m7_width 1.9
+set grid_m7_spacing 3.5
 set grid_m7_pitch 10.8
 set grid_m7_offset 2.0
 
-set grid_m8_width 1.6
-set grid_m8_spacing 4.4
-set grid_m8_pitch 12.0
+# M7 to M9 have no more than M4's sheet resistance in this kit, so the upper straps are as wide as the rules allow
+# (2.0 um on M8 and M9) and twice as dense as a plain mesh.
+set grid_m8_width 2.0
+set grid_m8_spacing 1.0
+set grid_m8_pitch 6.0
 set grid_m8_offset 3.0
 
-set grid_m9_width 1.6
-set grid_m9_spacing 4.4
-set grid_m9_pitch 12.0
+set grid_m9_width 2.0
+set grid_m9_spacing 1.0
+set grid_m9_pitch 6.0
 set grid_m9_offset 3.0

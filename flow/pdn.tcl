@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 over cells and macros alike, and a mesh on M8 and M9 for the bumps, joined
-# to M6 through M7.
+# to M6 through M7. The M8 and M9 straps reach the die edge, so the bumps of the outer rows land on them.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,9 +19,9 @@ add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -spacing $grid_m6_spac
 add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing -pitch $grid_m7_pitch \
   -offset $grid_m7_offset
 add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing $grid_m8_spacing -pitch $grid_m8_pitch \
-  -offset $grid_m8_offset
+  -offset $grid_m8_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing -pitch $grid_m9_pitch \
-  -offset $grid_m9_offset
+  -offset $grid_m9_offset -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,6 +33,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The SRAMs' supply pins run on M4 under the core's M5 straps, which take them with V4.
+# The SRAMs' supply pins run on M4 under the core's M5 straps, which take them with V4. A regfile is only 8.4 um
+# wide, so the core's straps cross it once or twice, and the one in the south-west corner, farthest from a VSS bump,
+# dropped most. The regfiles get M5 straps of their own every 1.08 um. No pin slot lies over them.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid macros -layers {M4 M5}

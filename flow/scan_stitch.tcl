@@ -45,6 +45,19 @@ proc move_sink {sink net} {
   $sink connect $net
 }
 
+# The RTL ties scan_out low, so the flow put no buffer at these ports. The port gets one beside its pin, and the
+# buffer's input is returned as the chain's sink.
+proc port_buffer {bterm port} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$port"]
+  move_sink $bterm [odb::dbNet_create $block "scan_out_net_$port"]
+  [$buffer findITerm Y] connect [$bterm getNet]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {2 * [$block getDbUnitsPerMicron]}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -70,7 +83,11 @@ proc stitch {registers first_port count} {
       }
       set previous [$output getNet]
     }
-    move_sink [scan_output_sink "scan_out\[$port\]"] $previous
+    set sink [scan_output_sink "scan_out\[$port\]"]
+    if {[string match *dbBTerm $sink]} {
+      set sink [port_buffer $sink $port]
+    }
+    move_sink $sink $previous
     utl::report "scan_stitch: chain $port has [llength $order] flops"
   }
 }

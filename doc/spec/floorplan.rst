@@ -122,7 +122,8 @@ Power grid
 ----------
 
 The grid is one pattern over cells and macros. The SRAMs' supply pins run on M4, and the M5 straps above them take
-them with V4 vias.
+them with V4 vias. The two regfiles are only 8.4 um wide, so they get M5 straps of their own every 1.08 um, joined to
+their M4 pins and to the core's M6. No pin slot lies over them.
 
 .. list-table::
    :header-rows: 1
@@ -138,35 +139,38 @@ them with V4 vias.
    * - M5
      - vertical
      - 0.12
-     - 5.4
+     - 5.4 (1.08 over the regfiles)
    * - M6
      - horizontal
      - 0.288
      - 5.4
    * - M7
      - vertical
-     - 0.544
+     - 1.9
      - 10.8
    * - M8
      - horizontal
-     - 1.6
-     - 12.0
+     - 2.0
+     - 6.0
    * - M9
      - vertical
-     - 1.6
-     - 12.0
+     - 2.0
+     - 6.0
 
-V6 cuts are placed 0.078 um apart and V8 cuts 0.114 um apart, as the rule deck requires. The SoC feeds the block
-through 16 um bumps with each rail on a 50 um grid, VSS offset by half a pitch in both directions and the array
-centred on the block. ``flow/bump_sources.tcl`` writes the feed points for static IR drop: every M9 strap of a pad's
-net under the pad gets points at the pad's centre and 6 um to either side, where the strap reaches. The M9 straps
-stop about 8 um short of the die edge, so pads of the outer rows feed fewer points.
+Above M4 every metal of the kit has about 0.4 ohm a square, so the upper straps carry the current to the bumps only
+if they are wide. M8 and M9 are as wide as the rules allow (2.0 um) and reach the die edge. V6 cuts are placed
+0.078 um apart and V8 cuts 0.114 um apart, as the rule deck requires.
 
-The first routed database dropped 5.8% on VDD and 5.2% on VSS, against 3%. Above M4 every metal of the kit has about
-0.4 ohm a square, so the M8 and M9 straps of 1.6 um limit the current to the bumps, and the regfile in the south-west
-corner, 17 um from the nearest VDD pad, drops most. Trials on a copy (``runs/route_signoff_tracks12.rst``) brought the
-block to 3.6% with M8 and M9 straps of 4.0 um, M7 of 1.9 um and M9 reaching the core edge, with the corner regfile
-still over. The grid above is therefore not final.
+The SoC feeds the block through 16 um bumps with each rail on a 50 um grid, VSS offset by half a pitch in both
+directions and the array centred on the block. ``flow/bump_sources.tcl`` writes the feed points for static IR drop:
+every M9 strap of a pad's net under the pad gets points at the pad's centre and 6 um to either side, where the strap
+reaches.
+
+The first routed database had M7 straps of 0.544 um and M8 and M9 straps of 1.6 um every 12 um, which stopped 8 um
+short of the die edge. It dropped 5.8% on VDD and 5.2% on VSS against 3%, most at the regfile in the south-west
+corner, which is 17 um from the nearest VDD bump and 45 um from the nearest VSS bump. The grid above was chosen by
+trials on a copy of that database (``runs/route_signoff_tracks12.rst``), where it dropped 1.6% on VDD and 2.0% on
+VSS.
 
 Signals route on M2 to M7. M8 and M9 carry only the grid.
 
@@ -180,7 +184,9 @@ which have no scan version.
 
 After global placement the scan flops of clk_core are cut into 15 strips of equal count from west to east and those
 of clk_reg into one. Each chain climbs the west half of its strip and returns down the east half, so both of its ends
-are at the south edge near its ports. SDFH has only QN, so the data inverts at every stage.
+are at the south edge near its ports. SDFH has only QN, so the data inverts at every stage. The RTL ties scan_out
+low, so the flow puts no buffer at these ports, and the last flop of a chain also feeds the datapath. Stitching
+therefore puts a BUFx4 beside each scan_out pin that has none and drives the port from it.
 
 Clock tree
 ----------
