@@ -136,5 +136,26 @@ Synthesis against the RTL
 -------------------------
 
 The equivalence of the synthesized and routed netlists passed. The rtl check compares the routed netlist with the
-RTL by register names, and 155 registers of the RTL had no partner, among them the association's ``bin_ahead_q``,
-the fitter's ``count_table`` and the first entries of the stage 5 delay line.
+RTL by register names, and 155 registers of the RTL had no partner. We replayed the flow's synthesis script on its
+canonical RTLIL, which gave the same register names, and followed each group:
+
+- The association state is one-hot after Yosys's fsm pass, and the pass keeps a binary copy under generated names
+  because the tap read-ahead also reads the next state. ``bin_ahead_q`` is decoded from that copy.
+- The stage 5 delay line becomes two 160-bit rows in the memory pass, so RTL word 4r+k, bit b is named
+  ``line[r][40k+b]``.
+- ``fill_count`` and the gain scaler's ``pass_count`` are folded into the read ports of their reciprocal tables,
+  whose outputs are registered instead, as the RTL intends.
+- Fourteen flops that are only ever loaded with 1 and have no reset become tie cells: a tag's forward flag, the
+  current-occasion bit of each fit list entry, and the valid bit of a track word (the macro pin ``wd_in[0]``).
+
+No functional difference was found. These registers are listed under ``[[retimed]]`` with those reasons. With them,
+``signoff run --only rtl`` passed every register and macro input and failed only its random runs::
+
+    fail random: 4 differences from the RTL in 64 random runs of 20000 cycles:
+    u_fft.g_stage[1].g_macro.u_delay.write_data[38] in cycle 8, ... u_fft.g_stage[1].u_butterfly.y_re[19] in cycle 8
+
+Synthesis made a copy of the forward feed's read pointer that has no RTL partner, so the check starts it from
+another random value than the original. At the first edge, before the synchronous reset has acted, stage 1 loads a
+different stale sample in each netlist. Power-up state is outside what the check judges, so this stands as a
+``tool:`` row in ``signoff/pending``. Marking the association state ``fsm_encoding "none"`` and mapping the feed's
+memory in a canonicalization hook would remove the copy and both name changes at the next synthesis.

@@ -100,3 +100,24 @@ names = ["desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "de
   "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
   "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "reserved bits: the descriptor uses [10:0], and no register has a writable field above bit 7"
+
+# REGISTERS THAT SYNTHESIS MOVED
+# The rtl check pairs registers by name. What these feed rests on its random runs.
+[[retimed]]
+registers = ["u_assoc.bin_ahead_q"]
+reason = "its next state is decoded from the binary copy of the association state, which Yosys's fsm pass keeps under generated names beside the one-hot state flops"
+
+[[retimed]]
+registers = ["u_fft.g_stage[5].g_flops.u_delay.line*"]
+reason = "Yosys's memory pass widens the eight-word delay line of stage 5 into two 160-bit rows, so RTL word 4r+k, bit b is named line[r][40k+b]"
+
+[[retimed]]
+registers = ["u_fit.fill_count", "u_fit.u_scale.pass_count"]
+reason = "memory_dff folds each counter into the read port of its reciprocal table, so the table's output is registered instead"
+
+[[retimed]]
+registers = ["fwd_tag[25]", "fit_list_presence[0]", "fit_list_presence[8]", "fit_list_presence[16]",
+  "fit_list_presence[24]", "fit_list_presence[32]", "fit_list_presence[40]", "fit_list_presence[48]",
+  "fit_list_presence[56]", "fit_list_presence[64]", "fit_list_presence[72]", "fit_list_presence[80]",
+  "fit_list_presence[88]", "u_fit.u_track_store.g_macro[0].u_sram.write_data[0]"]
+reason = "each is loaded only with 1 and has no reset, so opt_dff replaces it with a tie cell; the forward flag of a reconstruction tag, the current-occasion bit of a fit list entry and the valid bit of a track word"
