@@ -75,4 +75,13 @@ macros. The record of each run names its RTL.
      - 0 router markers, 0 DRC markers judged
      - 31,521
 
+   * - :doc:`grid_rebuild_tracks12`
+     - GDS, whole sign-off run in both modes
+     - +16.5 (func, sign-off at SS)
+     - 0
+     - -1.6 (func, sign-off at FF, 4 endpoints)
+     - 0
+     - 0 router markers, 49 DRC markers (M7.W.2)
+     - 31,539
+
 Other records: :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

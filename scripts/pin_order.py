@@ -28,6 +28,9 @@ def main():
     pins = {side: [] for side in SIDES}
     errors = []
     for bterm in block.getBTerms():
+        # Supply pins are the grid's straps where they meet the die edge, and follow the grid
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         box = pin_shape(bterm)
         if box is None:
             errors.append(f"{bterm.getName()} has no shape")

@@ -170,7 +170,9 @@ The first routed database had M7 straps of 0.544 um and M8 and M9 straps of 1.6 
 short of the die edge. It dropped 5.8% on VDD and 5.2% on VSS against 3%, most at the regfile in the south-west
 corner, which is 17 um from the nearest VDD bump and 45 um from the nearest VSS bump. The grid above was chosen by
 trials on a copy of that database (``runs/route_signoff_tracks12.rst``), where it dropped 1.6% on VDD and 2.0% on
-VSS.
+VSS. Routed again (``runs/grid_rebuild_tracks12.rst``) it drops 1.57% and 2.00%. Its M7 straps of 1.9 um break the
+deck's maximum M7 width of 0.64 um (rule M7.W.2), which the technology LEF does not give, so M7 is to be narrowed
+to 0.64 um at most. The trials show that M8, M9 and the regfiles' straps give most of the gain.
 
 Signals route on M2 to M7. M8 and M9 carry only the grid.
 

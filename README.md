@@ -9,26 +9,27 @@ registers are in `doc/interface.rst`.
 
 ![Routed layout](runs/chest_layout.png)
 
-The routed block (269 x 192 um): profile macros in rows along the north and south edges, the track store in the
+The routed block of the latest run (269 x 192 um): profile macros in rows along the north and south edges, the track store in the
 centre, transform regfiles in the west corners and reorder buffers in the east corners, all in grey. Cells are
 coloured by unit: transform light blue, fitter dark blue, detector green, association orange-red in its fenced
 region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-The block is **not signed off**. Revision A is routed to GDS and has had a whole sign-off run in both modes
-(`runs/route_signoff_tracks12.rst`). Setup and hold are met in every mode and corner, and routing, DRC, LVS,
-crossings, equivalence and the gate-level runs pass. Static IR drop, the scan output buffers, the clock slew at TT,
-the port budgets that the locked limits leave out, the RTL-to-netlist comparison and the cell count are open. Every
-open item is listed in `signoff/pending` with its figure. Revision B has not been started.
+The block is **not signed off**. Revision A is routed to GDS and has had whole sign-off runs in both modes. The
+latest routed database (`runs/grid_rebuild_tracks12.rst`) meets setup everywhere and IR drop, and passes routing,
+LVS, crossings, equivalence, the gate-level runs, coverage and mutants. Open are hold at FF by 1.6 ps on 4 endpoints,
+slew on two data nets and one clock leaf, 49 DRC markers of the M7 maximum width, the port budgets that the locked
+limits leave out, the rtl check's power-up difference (a `tool:` row) and the cell count. Every open item is listed in
+`signoff/pending` with its figure. Revision B has not been started.
 
 RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
 1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
 
 ## Targets and measured results
 
-Figures of the routed database come from the sign-off runs of `runs/route_signoff_tracks12.rst` (layout of RTL
-95df7d2 and flow fc4e8c3, configuration of commit 7e20d1d and later), unless another run is named.
+Figures of the routed database come from the whole sign-off run of `runs/grid_rebuild_tracks12.rst` (RTL 95df7d2,
+flow and configuration of commit 99f88ef), unless another run is named.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -36,22 +37,23 @@ Figures of the routed database come from the sign-off runs of `runs/route_signof
 | Latency, last input to last output | 5,120 at 12 tracks | 3,851 | 95df7d2, bench `+test=latency` |
 | Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 95df7d2, bench `+test=same_context` |
 | Tracks per context | 12 to 20 | 12 | 95df7d2 |
-| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +12.2 ps in func, +604 ps in shift | sign-off run |
-| Hold at FF | slack >= 0 | +0.5 ps in func; shift met | sign-off run |
-| Port registers within 5% of the period of their mean arrival | 50.9 ps | 26.1 ps at SS, 28.7 ps at FF | sign-off run; `scripts/check_targets.py` on `6_final.odb` |
-| Clock slew at the sinks | 60 ps at TT | 65.5 ps on 7 pins (open) | sign-off run |
+| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +16.5 ps in func, +608 ps in shift | sign-off run |
+| Hold at FF | slack >= 0 | -1.6 ps on 4 endpoints in both modes (open) | sign-off run |
+| Port registers within 5% of the period of their mean arrival | 50.9 ps | 20.2 ps at SS, 23.1 ps at FF | `scripts/check_targets.py` on `6_final.odb`; the sign-off clocks check passes skew |
+| Clock slew at the sinks | 60 ps at TT | 74.2 ps on 11 pins (open) | sign-off run |
+| Slew on data nets | 320 ps at SS | 337 ps on 31 pins of two nets (open) | sign-off run |
 | Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | `flow/config.mk`, frozen |
 | Starting utilization | 56% | 56.0% at the floorplan; 62.5% routed | `runs/clock_tree_tracks12.rst`; sign-off run |
-| SLVT share of cells | at most 25% | 11.2% | `scripts/check_vt.py` on `6_final.odb` |
-| Flops and clock cells LVT | floorplan rule | met but for 348 dummy loads of the tree (open) | `scripts/check_vt.py` on `6_final.odb` |
+| SLVT share of cells | at most 25% | 11.1% | `scripts/check_targets.py` on `6_final.odb` |
+| Flops and clock cells LVT | floorplan rule | met but for 365 dummy loads of the tree (open) | `scripts/check_vt.py` on `6_final.odb` |
 | Pin sides and order | estimates west, output east, the rest south | met, order as frozen | `scripts/check_floorplan.py`, `make own-pins` on `6_final.odb` |
 | Synthesized cells | 100,000 ceiling, 50,000 estimated | 117,070, 108,695 without buffers and ties (open) | sign-off run |
-| Cells as placed | 50,000 estimated | 123,575 (open) | `scripts/check_targets.py` on `6_final.odb` |
+| Cells as placed | 50,000 estimated | 123,789 (open) | `scripts/check_targets.py` on `6_final.odb` |
 | Scan shift, 16 chains | every chain shifts | 15 x 1,179 to 1,180 flops and 60 flops, all pass | `scripts/scan_shift.py` on `6_final.odb` |
 | Four-state reset | no control output unknown | pass | `scripts/reset_sim.py` on `6_final.odb` |
-| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers, 588 um on M7 | sign-off run |
-| DRC, LVS, antennas | `signoff` | DRC and LVS pass; the kit has no antenna rules | sign-off run |
-| Static IR drop per rail | 3% | VDD 5.80%, VSS 5.16% (open) | sign-off run |
+| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers, 856 um on M7 | sign-off run |
+| DRC, LVS, antennas | `signoff` | LVS passes; DRC has 49 markers of M7.W.2 (open); the kit has no antenna rules | sign-off run |
+| Static IR drop per rail | 3% | VDD 1.57%, VSS 2.00% | sign-off run |
 | Power in the workload | stated only | 162.9 mW, 126.5 mW of it in the macros (Liberty and 3 mW each) | sign-off run |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | sign-off run |
 
