@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling on synthesized logic cells: twice the 50,000-cell estimate
+cells = 234000                 # ceiling on synthesized logic cells: twice the 117,000 of the first synthesis at 12 tracks
 
 [limits]
 size_ratio = 1.0
@@ -30,9 +30,10 @@ period_ns = 8.138
 uncertainty_ns = [0.010, 0.030]
 
 # PORT BUDGETS, EACH INTERFACE'S FIGURE IN BOTH DIRECTIONS
+# The budgets are absolute, so they hold at the shift clock too.
 [[timing.port]]
 name = "est_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.407]
 output_ns = [0.0, 0.407]
 driver = "BUFx2_ASAP7_75t_R"
@@ -40,7 +41,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "desc_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.509]
 output_ns = [0.0, 0.509]
 driver = "BUFx2_ASAP7_75t_R"
@@ -48,7 +49,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "rec_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.458]
 output_ns = [0.0, 0.458]
 driver = "BUFx2_ASAP7_75t_R"
@@ -56,9 +57,24 @@ load_ff = 10
 
 [[timing.port]]
 name = "reg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.07]
 output_ns = [0.0, 4.07]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN PORTS: THE TESTER HOLDS A FIFTH OF THE CHAIN'S CLOCK PERIOD
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_pct = [0.0, 20.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_pct = [0.0, 20.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -88,3 +104,19 @@ max = 4352
 figure = "latency_margin_cycles"
 value = "5120 + 128 * max(bench_tracks - 16, 0) - bench_max_latency_cycles"
 min = 0
+
+# OUTLINE FROZEN WITH THE RTL: 56% STARTING UTILIZATION AT 12 TRACKS, 1.4 TO 1
+[[goal]]
+figure = "die_area_um2"
+min = 51738.0
+max = 51739.5
+
+[[goal]]
+figure = "die_width_um"
+min = 269.13
+max = 269.14
+
+[[goal]]
+figure = "die_height_um"
+min = 192.23
+max = 192.25
