@@ -299,8 +299,8 @@ read-only registers. The acknowledge of a write returns reg_rdata = 0.
    * - 0x004
      - ASSOC_CTRL
      - read, write
-     - [3:0] association gate width in bins, reset 2. [4] narrow gate for tracks that missed the latest
-       occasion, reads 0 and ignores writes in revision A. Other bits read 0.
+     - [3:0] association gate width in bins, reset 2. [4] narrow gate enable for tracks that missed the latest
+       occasion, reset 0 in revision B, and reads 0 and ignores writes in revision A. Other bits read 0.
    * - 0x008
      - DETECT_CTRL
      - read, write
@@ -372,10 +372,24 @@ Where requests meet
 -------------------
 
 Configuration and the occasion in flight
-   The intake copies the gate width, the narrow gate enable and the threshold into an occasion's record when the
-   occasion's first estimate is accepted. A write takes effect for every occasion whose first estimate is accepted
-   after the write is acknowledged. An occasion whose first estimate is accepted while the write is in progress may
-   use the old or the new value.
+   The intake copies the gate width and the threshold into an occasion's record when the occasion's first estimate
+   is accepted. A write takes effect for every occasion whose first estimate is accepted after the write is
+   acknowledged. An occasion whose first estimate is accepted while the write is in progress may use the old or the
+   new value.
+
+Narrow gate enable and an association in progress (revision B)
+   While ASSOC_CTRL[4] is set, a valid track that missed the latest occasion (presence bit 0 of the track, which is
+   bit 6 of its track word, is 0 when the association starts) can be claimed in the claim loop only by a tap whose
+   bin lies within the smaller of one bin and the programmed gate width. Every other track keeps the programmed gate,
+   and the second pass, which replaces tracks by their presence count, does not use the gate. With the bit clear,
+   revision B claims exactly as revision A does, cycle for cycle.
+
+   The enable is not copied into the occasion's record. The association unit reads the register itself, once a
+   cycle, when it prepares the gate flags for the next tap. A write of the bit therefore takes effect for every
+   association that starts after the write is acknowledged, for all of its taps. In an association that is in
+   progress while the write is performed, each tap of the claim loop uses either the old or the new value, and once
+   one tap has used the new value, every later tap of that association uses it too. Which tap is the first to see
+   the new value is free.
 
 Context reset and an occasion of that context
    A requested reset of context c waits until no live occasion has c as its descriptor context or its profile

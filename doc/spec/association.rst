@@ -59,9 +59,11 @@ the presence after the update. ``fit_list_count`` gives the number of entries, w
 A non-bundled occasion, including a mismatched one, leaves every track untouched. Its fit list is the tap list itself,
 with the tap index as track and a presence of 1.
 
-The gate of each track is computed in one place (the function ``track_gate``). Revision B narrows it to one bin for a
-track that missed the latest occasion (``presence[0] = 0``) while ``occasion_t.narrow_missed`` is set, so the change is
-confined to that function. In revision A the function returns the programmed gate.
+The gate of each track is computed in one place (the function ``track_gate``). Revision B narrows it to the smaller
+of one bin and the programmed gate for a track that missed the latest occasion (``presence[0] = 0``) while the
+register bit ASSOC_CTRL[4] is set. The unit reads that bit from the register unit directly, each cycle in which it
+prepares the gate flags for the next tap, so the bit is not part of the occasion record. The change is confined to
+that function and the one new input. In revision A the function returns the programmed gate.
 
 Handshake and cycle timing
 --------------------------
