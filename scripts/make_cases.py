@@ -45,7 +45,12 @@ SWEEP_REG = 2
 SWEEP_BOTH = 3
 
 EXPECT_OUTPUT = 0x1
+EXPECT_CHOICE = 0x2
 EXPECT_SEGMENT_END = 0xF
+
+TRACE_ASSOCIATION = 0x2
+TRACE_EVENT = 0x3
+TRACE_KINDS = {"claim": 1, "open": 2, "replace": 3}
 
 FLAG_FIRST = 1 << 38
 FLAG_MEASURE = 1 << 39
@@ -94,6 +99,7 @@ class Segment:
         self.context_resets = []        # (estimate index, context)
         self.outputs = None
         self.records = None
+        self.traces = None
 
 
 class Case:
@@ -250,14 +256,34 @@ class Case:
 
 # MODEL
 def run_model(segment, tracks):
-    outputs, records, _ = top.run(segment.estimates, segment.descriptors,
-                                  register_writes=segment.register_writes,
-                                  context_resets=segment.context_resets,
-                                  tracks=tracks)
+    outputs, records, traces = top.run(segment.estimates, segment.descriptors,
+                                       register_writes=segment.register_writes,
+                                       context_resets=segment.context_resets,
+                                       tracks=tracks)
     if len(outputs) != len(segment.estimates):
         raise RuntimeError("model gave %d outputs for %d estimates" % (len(outputs), len(segment.estimates)))
     segment.outputs = [(int(data), int(antenna), int(context), int(last)) for data, antenna, context, last in outputs]
     segment.records = records
+    segment.traces = traces
+
+
+def output_word(data, antenna, context, last):
+    return (EXPECT_OUTPUT << 60) | (last << 37) | (context << 35) | (antenna << 32) | data
+
+
+def trace_words(case):
+    """The model's claim trace in the bench's format: a header for each association, then its events."""
+    words = []
+    for segment in case.segments:
+        if segment.after_reset:
+            words.append(EXPECT_SEGMENT_END << 60)
+        for record, trace in zip(segment.records, segment.traces):
+            taps = len(record["taps"])
+            words.append((TRACE_ASSOCIATION << 60) | (record["bundled"] << 24) | (taps << 16) | len(trace))
+            for cycle, tap, track, kind in trace:
+                words.append((TRACE_EVENT << 60) | (cycle << 24) | (tap << 16) | (track << 8) | TRACE_KINDS[kind])
+    words.append(EXPECT_SEGMENT_END << 60)
+    return words
 
 
 def write_files(case, directory):
@@ -267,7 +293,7 @@ def write_files(case, directory):
         if segment.after_reset:
             expected.append(EXPECT_SEGMENT_END << 60)
         for data, antenna, context, last in segment.outputs:
-            expected.append((EXPECT_OUTPUT << 60) | (last << 37) | (context << 35) | (antenna << 32) | data)
+            expected.append(output_word(data, antenna, context, last))
     expected.append(EXPECT_SEGMENT_END << 60)
     for position, segment_index, function in case.pending_reads:
         value = function(case.segments[segment_index]) & 0xFFFFFFFF
@@ -275,7 +301,10 @@ def write_files(case, directory):
     estimates = sum(1 for word in case.commands if word >> 56 == OP_EST)
     if len(case.commands) > COMMAND_DEPTH or len(expected) > EXPECT_DEPTH or estimates > QUEUE_DEPTH:
         raise RuntimeError("case %s does not fit the bench's memories" % case.name)
-    for suffix, words in (("commands", case.commands), ("expected", expected)):
+    files = [("commands", case.commands), ("expected", expected)]
+    if case.name in TRACED:
+        files.append(("trace", trace_words(case)))
+    for suffix, words in files:
         with open(os.path.join(directory, "%s_%s.hex" % (case.name, suffix)), "w") as handle:
             handle.write(HEADER + "\n")
             for word in words:
@@ -684,6 +713,9 @@ def clear_context(words, context, tracks):
     for track in range(tracks):
         words.pop(context * tracks + track, None)
 
+
+# Cases whose claim trace the bench compares with the model in its runs on RTL
+TRACED = ["workload"]
 
 CASES = [case_workload, case_latency, case_same_context, case_backpressure, case_prb, case_malformed, case_counts,
          case_tracks, case_settings, case_registers]

@@ -43,6 +43,7 @@ module chest_tb;
   localparam logic [7:0] OP_EST_MODE = 8'h0E;
   localparam logic [7:0] OP_FIGURE = 8'h0F;
   localparam logic [7:0] OP_SWEEP = 8'h10;
+  localparam logic [7:0] OP_CHOICES = 8'h11;
 
   localparam logic [3:0] READ_EXACT = 4'd0;
   localparam logic [3:0] READ_POLL = 4'd1;
@@ -53,7 +54,9 @@ module chest_tb;
   localparam logic [3:0] FIGURE_TRACKS = 4'd4;
 
   localparam logic [3:0] EXPECT_OUTPUT = 4'h1;
+  localparam logic [3:0] EXPECT_CHOICE = 4'h2;
   localparam logic [3:0] EXPECT_SEGMENT_END = 4'hF;
+  localparam int CHOICE_LIMIT = 64;        // outcomes of one choice block
 
   localparam int SWEEP_CORE = 1;
   localparam int SWEEP_REG = 2;
@@ -153,6 +156,16 @@ module chest_tb;
   int          mismatches;
   string       first_mismatch;
   int          rec_ready_percent;
+
+  // Choice blocks: outputs that may follow any one of several outcomes, each a run of equal length
+  bit                    choosing;
+  int                    choice_base;
+  int                    choice_count;
+  int                    choice_length;
+  int                    choice_index;
+  logic [CHOICE_LIMIT-1:0] choice_alive;
+  int                    choices_done;
+  int                    choices_mixed;   // outcomes other than the first and the last
 
   // Events for the figures
   longint      first_time [EVENT_DEPTH];
@@ -344,7 +357,52 @@ module chest_tb;
       fail($sformatf("output %0d changed or withdrawn while rec_ready was low", outputs_total));
     end
 
-    if (rec_valid && rec_ready && rst_core_n) begin
+    if (rec_valid && rec_ready && rst_core_n && !choosing && expected[expect_pointer][63:60] == EXPECT_CHOICE) begin
+      choosing = 1'b1;
+      choice_count = int'(expected[expect_pointer][47:32]);
+      choice_length = int'(expected[expect_pointer][31:0]);
+      choice_base = expect_pointer + 1;
+      choice_index = 0;
+      choice_alive = '0;
+      for (int a = 0; a < choice_count; a++) begin
+        choice_alive[a] = 1'b1;
+      end
+    end
+
+    if (rec_valid && rec_ready && rst_core_n && choosing) begin
+      last_progress = cycle;
+      for (int a = 0; a < choice_count; a++) begin
+        want = expected[choice_base + a * choice_length + choice_index];
+        if (want[63:60] != EXPECT_OUTPUT || got != want[37:0]) begin
+          choice_alive[a] = 1'b0;
+        end
+      end
+      if (choice_alive == '0) begin
+        fail($sformatf("output %0d (data %08h antenna %0d context %0d last %0d) leaves none of the %0d allowed outcomes of choice %0d",
+                       outputs_total, rec_data, rec_antenna, rec_context, rec_last, choice_count, choices_done));
+      end
+      choice_index = choice_index + 1;
+      if (choice_index == choice_length) begin
+        for (int a = choice_count - 1; a >= 0; a--) begin
+          if (choice_alive[a]) begin
+            choice_index = a;
+          end
+        end
+        $display("choice %0d: outcome %0d of %0d", choices_done, choice_index, choice_count);
+        if (choice_index > 0 && choice_index < choice_count - 1) begin
+          choices_mixed = choices_mixed + 1;
+        end
+        choices_done = choices_done + 1;
+        choosing = 1'b0;
+        expect_pointer = choice_base + choice_count * choice_length;
+      end
+      if (rec_last && last_count < EVENT_DEPTH) begin
+        last_time[last_count] = cycle;
+        last_count = last_count + 1;
+      end
+      outputs_in_segment = outputs_in_segment + 1;
+      outputs_total = outputs_total + 1;
+    end else if (rec_valid && rec_ready && rst_core_n) begin
       want = expected[expect_pointer];
       last_progress = cycle;
       if (want[63:60] != EXPECT_OUTPUT) begin
@@ -510,9 +568,19 @@ module chest_tb;
     if (!new_segment) begin
       return;
     end
-    while (expected[expect_pointer][63:60] == EXPECT_OUTPUT) begin
+    if (choosing) begin
+      choosing = 1'b0;
+      expect_pointer = choice_base + choice_count * choice_length;
+    end
+    while (expected[expect_pointer][63:60] == EXPECT_OUTPUT || expected[expect_pointer][63:60] == EXPECT_CHOICE) begin
+      if (expected[expect_pointer][63:60] == EXPECT_CHOICE) begin
+        expect_pointer = expect_pointer + int'(expected[expect_pointer][47:32]) * int'(expected[expect_pointer][31:0]);
+      end
       expect_pointer = expect_pointer + 1;
     end
+`ifdef CHEST_CLAIM_TRACE
+    trace_skip_segment();
+`endif
     if (expected[expect_pointer][63:60] != EXPECT_SEGMENT_END) begin
       fail("core reset with no segment left in the expected stream");
     end
@@ -688,12 +756,118 @@ module chest_tb;
     end
   endtask
 
+`ifdef CHEST_CLAIM_TRACE
+  // CLAIM TRACE
+  // Reaches into the association unit, so it is built only for runs on RTL. Each claim, open and replace is
+  // compared with the model's trace, counted in cycles from the cycle in which the unit takes the tap list.
+`ifndef CHEST_ASSOC_UNIT
+`define CHEST_ASSOC_UNIT dut.u_assoc
+`endif
+  localparam int TRACE_DEPTH = 65536;
+  localparam logic [3:0] TRACE_ASSOCIATION = 4'h2;
+  localparam logic [3:0] TRACE_EVENT = 4'h3;
+
+  logic [63:0] trace_expected [TRACE_DEPTH];
+  int          trace_pointer;
+  int          trace_left;           // events still expected in the current association
+  int          trace_associations;
+  int          trace_events;
+  longint      trace_start;
+
+  task automatic trace_skip_segment();
+    while (trace_expected[trace_pointer][63:60] != EXPECT_SEGMENT_END) begin
+      if (trace_expected[trace_pointer] == '0) begin
+        fail("claim trace: core reset with no segment left in the model's trace");
+      end
+      trace_pointer = trace_pointer + 1;
+    end
+    trace_pointer = trace_pointer + 1;
+    trace_left = 0;
+  endtask
+
+  task automatic trace_finish_association();
+    if (trace_left != 0) begin
+      fail($sformatf("claim trace: association %0d ended with %0d of the model's events missing",
+                     trace_associations - 1, trace_left));
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    logic [63:0] entry;
+    logic [1:0]  kind;
+    string       name;
+
+    if (rst_core_n && `CHEST_ASSOC_UNIT.start) begin
+      trace_finish_association();
+      entry = trace_expected[trace_pointer];
+      if (entry[63:60] != TRACE_ASSOCIATION) begin
+        fail($sformatf("claim trace: association %0d is one more than the model's", trace_associations));
+      end
+      if (int'(`CHEST_ASSOC_UNIT.taps_count) != int'(entry[23:16])) begin
+        fail($sformatf("claim trace: association %0d takes %0d taps, the model %0d", trace_associations,
+                       `CHEST_ASSOC_UNIT.taps_count, entry[23:16]));
+      end
+      trace_left = int'(entry[15:0]);
+      trace_start = cycle;
+      trace_pointer = trace_pointer + 1;
+      trace_associations = trace_associations + 1;
+    end
+
+    if (rst_core_n) begin
+      for (int i = 0; i < chest_pkg::TRACKS; i++) begin
+        kind = 2'd0;
+        name = "";
+        if (`CHEST_ASSOC_UNIT.claim[i]) begin
+          kind = 2'd1;
+          name = "claim";
+        end
+        if (`CHEST_ASSOC_UNIT.open[i]) begin
+          kind = 2'd2;
+          name = "open";
+        end
+        if (`CHEST_ASSOC_UNIT.replace[i]) begin
+          kind = 2'd3;
+          name = "replace";
+        end
+        if (kind != 2'd0) begin
+          entry = trace_expected[trace_pointer];
+          $display("CLAIM %0d %0d %0d %0d %0d %s", trace_associations - 1, cycle, cycle - trace_start,
+                   `CHEST_ASSOC_UNIT.tap_q, i, name);
+          if (trace_left == 0 || entry[63:60] != TRACE_EVENT) begin
+            fail($sformatf("claim trace: association %0d has a %s of track %0d by tap %0d at cycle %0d that the model does not",
+                           trace_associations - 1, name, i, `CHEST_ASSOC_UNIT.tap_q, cycle - trace_start));
+          end
+          if (longint'(entry[47:24]) != cycle - trace_start || entry[23:16] != 8'(`CHEST_ASSOC_UNIT.tap_q)
+              || entry[15:8] != 8'(i) || entry[1:0] != kind) begin
+            fail($sformatf("claim trace: association %0d, %s of track %0d by tap %0d at cycle %0d; the model has kind %0d, track %0d, tap %0d, cycle %0d",
+                           trace_associations - 1, name, i, `CHEST_ASSOC_UNIT.tap_q, cycle - trace_start,
+                           entry[1:0], entry[15:8], entry[23:16], entry[47:24]));
+          end
+          trace_pointer = trace_pointer + 1;
+          trace_left = trace_left - 1;
+          trace_events = trace_events + 1;
+        end
+      end
+    end
+  end
+
+  task automatic trace_end();
+    trace_finish_association();
+    if (trace_expected[trace_pointer][63:60] != EXPECT_SEGMENT_END || trace_expected[trace_pointer + 1] != '0) begin
+      fail($sformatf("claim trace: the run ended at trace entry %0d, before the end of the model's trace", trace_pointer));
+    end
+    $display("claim trace: %0d associations, %0d claim, open and replace events compared with the model",
+             trace_associations, trace_events);
+  endtask
+`endif
+
   // SEQUENCER
   initial begin
     logic [63:0] command;
     logic [7:0] opcode;
     logic [31:0] argument;
     int pointer;
+    string case_path;
 
     cycle = 0;
     last_progress = 0;
@@ -713,6 +887,9 @@ module chest_tb;
     expect_pointer = 0;
     mismatches = 0;
     rec_ready_percent = 100;
+    choosing = 1'b0;
+    choices_done = 0;
+    choices_mixed = 0;
     first_count = 0;
     end_count = 0;
     last_count = 0;
@@ -758,8 +935,35 @@ module chest_tb;
       expected[k] = '0;
     end
     commands[0] = {8'hFF, 56'h0};
-    $readmemh({"tests/cases/", test_name, "_commands.hex"}, commands);
-    $readmemh({"tests/cases/", test_name, "_expected.hex"}, expected);
+    case_path = {"tests/cases/", test_name};
+`ifdef CHEST_REVB
+    // Revision B takes its own files where the enable bit changes what is expected
+    begin
+      int probe;
+      probe = $fopen({"tests/cases/revb/", test_name, "_commands.hex"}, "r");
+      if (probe != 0) begin
+        $fclose(probe);
+        case_path = {"tests/cases/revb/", test_name};
+      end
+    end
+`endif
+    $readmemh({case_path, "_commands.hex"}, commands);
+    $readmemh({case_path, "_expected.hex"}, expected);
+`ifdef CHEST_CLAIM_TRACE
+    for (int k = 0; k < TRACE_DEPTH; k++) begin
+      trace_expected[k] = '0;
+    end
+    trace_pointer = 0;
+    trace_left = 0;
+    trace_associations = 0;
+    trace_events = 0;
+    trace_start = 0;
+    $readmemh({case_path, "_trace.hex"}, trace_expected);
+    if (trace_expected[0] == '0) begin
+      fail($sformatf("no claim trace for test %s", test_name));
+    end
+    $display("claim trace from %s_trace.hex", case_path);
+`endif
     if (commands[0][63:56] == 8'hFF) begin
       fail($sformatf("no commands for test %s", test_name));
     end
@@ -787,6 +991,12 @@ module chest_tb;
           if (expected[expect_pointer][63:60] != EXPECT_SEGMENT_END || expected[expect_pointer + 1] != '0) begin
             fail($sformatf("run ended at expected entry %0d, before the end of the expected stream", expect_pointer));
           end
+          if (choosing) begin
+            fail($sformatf("run ended inside choice %0d", choices_done));
+          end
+`ifdef CHEST_CLAIM_TRACE
+          trace_end();
+`endif
           $display("%s: %0d estimates, %0d outputs, %0d register accesses, %0d cycles",
                    test_name, accepted_total, outputs_total, reg_accesses, cycle);
           $display("BENCH PASS");
@@ -868,6 +1078,13 @@ module chest_tb;
         end
         OP_SWEEP: begin
           reset_sweep(int'(command[3:0]), int'(command[23:8]));
+        end
+        OP_CHOICES: begin
+          if (choices_done != int'(command[47:32]) || choices_mixed < int'(argument)) begin
+            fail($sformatf("%0d choices with %0d mixed outcomes, expected %0d with at least %0d",
+                           choices_done, choices_mixed, command[47:32], argument));
+          end
+          $display("%0d choices, %0d with a mixed outcome", choices_done, choices_mixed);
         end
         default: begin
           fail($sformatf("unknown command %016h at %0d", command, pointer - 1));
