@@ -9,6 +9,7 @@ all: bench
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/revb.mk
 
 # FUNCTION
 bench:
