@@ -1,3 +1,5 @@
+import copy
+
 TRACKS = 12
 CONTEXTS = 4
 BIN_MASK = 0x1F
@@ -22,6 +24,15 @@ def fit_list_cycle(bundled, count):
     if bundled:
         return 2 * count + 3
     return count + 1
+
+
+def enable_by_tap(count, old, new, first_new):
+    """Narrow gate enable seen by each tap when ASSOC_CTRL[4] changes during an association.
+
+    Tap t prepares its gate flags in cycle 1 + t, so a register change that is first seen in cycle c reaches the
+    taps from max(c - 1, 0) on. first_new at or above count leaves every tap with the old value.
+    """
+    return [old if tap < first_new else new for tap in range(count)]
 
 
 def popcount(value):
@@ -49,6 +60,9 @@ class Association:
         for track in self.state[context]:
             track.valid = False
 
+    def copy(self):
+        return copy.deepcopy(self)
+
     def track_gate(self, gate, narrow_missed, track):
         # Revision B narrows the gate of a track that missed the latest occasion
         if self.revision == "B" and narrow_missed and not track.presence & 1:
@@ -56,10 +70,19 @@ class Association:
         return gate
 
     def associate(self, context, taps, gate, narrow_missed=0):
-        """Bundled occasion: returns (fit_list, trace)."""
+        """Bundled occasion: returns (fit_list, trace).
+
+        narrow_missed is the narrow gate enable, ASSOC_CTRL[4], which revision A ignores. It is one value for the
+        whole association or a list with the value that each tap saw (see enable_by_tap).
+        """
         tracks = self.state[context]
         count = len(taps)
         assert count <= self.tracks
+        if isinstance(narrow_missed, (list, tuple)):
+            enable = list(narrow_missed)
+            assert len(enable) == count
+        else:
+            enable = [narrow_missed] * count
         taken = [False] * self.tracks
         fresh = [False] * self.tracks
         new_delay = [0] * self.tracks
@@ -74,7 +97,7 @@ class Association:
                 if not track.valid or taken[index]:
                     continue
                 distance = abs(bin_value - track.delay)
-                if distance > self.track_gate(gate, narrow_missed, track):
+                if distance > self.track_gate(gate, enable[tap], track):
                     continue
                 if best is None or distance < best_distance:
                     best = index
@@ -146,6 +169,20 @@ class Association:
             else:
                 result.append((0, 0, 0))
         return result
+
+
+def switch_outcomes(association, context, taps, gate, old, new):
+    """Every result that a change of the enable from old to new during the association allows.
+
+    Returns (first_new, fit_list, trace, association after) for first_new from 0 to len(taps), each from its own
+    copy, so a bench can accept whichever tap saw the new value first. The association passed in is left as it is.
+    """
+    outcomes = []
+    for first_new in range(len(taps) + 1):
+        after = association.copy()
+        fit_list, trace = after.associate(context, taps, gate, enable_by_tap(len(taps), old, new, first_new))
+        outcomes.append((first_new, fit_list, trace, after))
+    return outcomes
 
 
 def passthrough(taps):

@@ -144,8 +144,9 @@ def frame_occasions(estimates, descriptors, register_writes=(), context_resets=(
     """Split the estimate stream into occasions and frames as the intake does.
 
     estimates: (data, antenna, context, last) in stream order. descriptors: 32-bit words in order.
-    register_writes: (estimate index, address, value); context_resets: (estimate index, context). Both take
-    effect for occasions whose first estimate has at least that index.
+    register_writes: (estimate index, address, value), optionally followed by more fields that the intake does not
+    read; context_resets: (estimate index, context). Both take effect for occasions whose first estimate has at
+    least that index.
     previous_live: the previous occasion still holds its profile region when the next one starts, as under
     sustained traffic. Only scratch region choices depend on it.
     Returns the occasions in order. An occasion that the stream leaves open has ended = False.
@@ -162,8 +163,8 @@ def frame_occasions(estimates, descriptors, register_writes=(), context_resets=(
         # SETTINGS AND RESETS
         cleared = []
         while writes and writes[0][0] <= position:
-            _, address, value = writes.pop(0)
-            intake.write_register(address, value)
+            write = writes.pop(0)
+            intake.write_register(write[1], write[2])
         while resets and resets[0][0] <= position:
             _, context = resets.pop(0)
             intake.clear_context(context)
