@@ -380,16 +380,18 @@ Configuration and the occasion in flight
 Narrow gate enable and an association in progress (revision B)
    While ASSOC_CTRL[4] is set, a valid track that missed the latest occasion (presence bit 0 of the track, which is
    bit 6 of its track word, is 0 when the association starts) can be claimed in the claim loop only by a tap whose
-   bin lies within the smaller of one bin and the programmed gate width. Every other track keeps the programmed gate,
-   and the second pass, which replaces tracks by their presence count, does not use the gate. With the bit clear,
-   revision B claims exactly as revision A does, cycle for cycle.
+   bin lies within the smaller of one bin and the programmed gate width of the track's delay. Every other track keeps
+   the programmed gate, and the second pass, which replaces tracks by their presence count, does not use the gate.
+   With the bit clear, revision B claims exactly as revision A does, cycle for cycle.
 
    The enable is not copied into the occasion's record. The association unit reads the register itself, once a
    cycle, when it prepares the gate flags for the next tap. A write of the bit therefore takes effect for every
    association that starts after the write is acknowledged, for all of its taps. In an association that is in
    progress while the write is performed, each tap of the claim loop uses either the old or the new value, and once
    one tap has used the new value, every later tap of that association uses it too. Which tap is the first to see
-   the new value is free.
+   the new value is free. At most one write can fall inside an association, because a write is acknowledged, and
+   the acknowledge falls, before the next request starts, which takes longer than the claim loop of the largest
+   association.
 
 Context reset and an occasion of that context
    A requested reset of context c waits until no live occasion has c as its descriptor context or its profile

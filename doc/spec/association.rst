@@ -62,8 +62,9 @@ with the tap index as track and a presence of 1.
 The gate of each track is computed in one place (the function ``track_gate``). Revision B narrows it to the smaller
 of one bin and the programmed gate for a track that missed the latest occasion (``presence[0] = 0``) while the
 register bit ASSOC_CTRL[4] is set. The unit reads that bit from the register unit directly, each cycle in which it
-prepares the gate flags for the next tap, so the bit is not part of the occasion record. The change is confined to
-that function and the one new input. In revision A the function returns the programmed gate.
+prepares the gate flags for the next tap, so the bit is not part of the occasion record. Tap t therefore uses the value
+of cycle 1 + t (see the timing below). The change is confined to that function and the one new input. In revision A
+the function returns the programmed gate.
 
 Handshake and cycle timing
 --------------------------
@@ -170,7 +171,13 @@ The unit test in ``tests/unit/assoc`` plays random tap lists and a realistic seq
 the claim trace, the fit list, the release cycle, the start cycle and the track registers with the model, cycle for
 cycle. The realistic sequence has four contexts whose paths drift by a bin, appear and vanish, a context reset, full
 tracks, non-bundled occasions and a jump of the whole profile beyond the gate. The test also reads tap-list files with
-lines ``occasion CONTEXT BUNDLED GATE BIN...`` and ``clear CONTEXT``.
+lines ``occasion CONTEXT BUNDLED GATE BIN...``, ``clear CONTEXT`` and ``narrow ENABLE``.
+
+With ``--revision B`` the test builds the patched copy of the unit that ``make revb-rtl`` writes and drives the enable
+on its own port. The same scripts then set and clear the enable, and some invert it in a chosen cycle of an
+association, so that the model applies the new value from the tap that reads it first. A third script puts missed
+tracks at distances 0 to 3 under gates 0 to 3, with the enable set and clear, and inverts it before each tap of one
+association in turn.
 
 The equivalence of the two forms is proved in ``formal/``. A miter drives both forms with the same unconstrained inputs
 from reset (functional mode, tap counts up to ``TRACKS``) and asserts equal outputs, equal claim, open and replace
