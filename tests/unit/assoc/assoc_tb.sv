@@ -20,6 +20,7 @@ module assoc_tb;
   logic [TRACKS-1:0][BIN_W-1:0]         fit_list_bin;
   logic [TRACKS-1:0][7:0]               fit_list_presence;
   logic                                 fit_done;
+  logic                                 narrow_enable;
 
   `DUT dut (
     .clk                 (clk),
@@ -31,6 +32,9 @@ module assoc_tb;
     .taps_bin            (taps_bin),
     .taps_release        (taps_release),
     .occasion_table      (occasion_table),
+`ifdef CHEST_REVB
+    .cfg_narrow_missed   (narrow_enable),
+`endif
     .track_clear_valid   (track_clear_valid),
     .track_clear_context (track_clear_context),
     .fit_list_valid      (fit_list_valid),
@@ -61,6 +65,7 @@ module assoc_tb;
   int bundled;
   int gate;
   int narrow;
+  int switch_cycle;
   int count;
   int gap;
   int done_delay;
@@ -97,6 +102,9 @@ module assoc_tb;
     if (started && !listed && clear_context < CONTEXTS && now - start_time == clear_cycle) begin
       track_clear_valid = 1'b1;
       track_clear_context = 2'(clear_context);
+    end
+    if (started && !listed && switch_cycle > 0 && now - start_time == switch_cycle) begin
+      narrow_enable = ~narrow_enable;
     end
     #0.25;
   endtask
@@ -151,6 +159,8 @@ module assoc_tb;
     done_wait = 0;
     drop_taps = 0;
     clear_context = CONTEXTS;
+    switch_cycle = 0;
+    narrow_enable = 1'b0;
     rst_n = 1'b0;
     taps_valid = 1'b0;
     taps_occasion = '0;
@@ -185,8 +195,8 @@ module assoc_tb;
       end
 
       // OCCASION
-      items = $fscanf(script, "%d %d %d %d %d %d %d %d %d %d", occasion, context_id, bundled, gate, narrow, count,
-                      gap, done_delay, clear_context, clear_cycle);
+      items = $fscanf(script, "%d %d %d %d %d %d %d %d %d %d %d", occasion, context_id, bundled, gate, narrow,
+                      switch_cycle, count, gap, done_delay, clear_context, clear_cycle);
       for (int t = 0; t < TRACKS; t++) begin
         items = $fscanf(script, "%d", tap_bins[t]);
       end
@@ -197,7 +207,10 @@ module assoc_tb;
       occasion_table[occasion].bundled = 1'(bundled);
       occasion_table[occasion].context_id = 2'(context_id);
       occasion_table[occasion].gate = 4'(gate);
+`ifndef CHEST_REVB
       occasion_table[occasion].narrow_missed = 1'(narrow);
+`endif
+      narrow_enable = 1'(narrow);
       taps_valid = 1'b1;
       taps_occasion = 2'(occasion);
       taps_count = TAP_COUNT_W'(count);

@@ -13,9 +13,11 @@ from chest_model import assoc  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 BUILD = os.path.join(ROOT, "build", "assoc")
+RTL = os.path.join(ROOT, "rtl")
+REVISION = "A"
 
 
-PACKAGE = os.path.join(ROOT, "rtl", "chest_pkg.sv")
+PACKAGE = os.path.join(RTL, "chest_pkg.sv")
 
 
 def package_tracks(path):
@@ -27,6 +29,7 @@ def package_tracks(path):
 TRACKS = package_tracks(PACKAGE)
 CONTEXTS = assoc.CONTEXTS
 NO_CLEAR = CONTEXTS
+JOBS = 4
 
 FORMS = {
     "restructured": ("chest_assoc", [os.path.join(ROOT, "rtl", "chest_assoc.sv")]),
@@ -35,14 +38,27 @@ FORMS = {
 }
 
 
+def use_revision_b(rtl):
+    """Test the patched copy: the restructured form only, with the enable on its own port."""
+    global BUILD, RTL, REVISION, PACKAGE, FORMS
+    RTL = os.path.abspath(rtl)
+    if not os.path.isfile(os.path.join(RTL, "chest_assoc.sv")):
+        sys.exit(f"no revision B RTL in {RTL}; make revb-rtl writes it")
+    BUILD = os.path.join(ROOT, "build", "revb_unit")
+    REVISION = "B"
+    PACKAGE = os.path.join(RTL, "chest_pkg.sv")
+    FORMS = {"restructured": ("chest_assoc", [os.path.join(RTL, "chest_assoc.sv")])}
+
+
 class Occasion:
-    def __init__(self, context, bundled, gate, taps, narrow=0, gap=0, done_delay=3,
+    def __init__(self, context, bundled, gate, taps, narrow=0, switch=0, gap=0, done_delay=3,
                  clear_context=NO_CLEAR, clear_cycle=0):
         self.context = context
         self.bundled = bundled
         self.gate = gate
         self.taps = list(taps)
-        self.narrow = narrow
+        self.narrow = narrow            # narrow gate enable when the association starts
+        self.switch = switch            # cycle from which the enable is inverted, 0 for never
         self.gap = gap
         self.done_delay = done_delay
         self.clear_context = clear_context
@@ -73,6 +89,8 @@ def random_script(rng, occasions):
             gap=rng.choice([0, 0, 1, 2, 7]),
             done_delay=rng.choice([1, 2, 5, 40]),
         )
+        if rng.random() < 0.25:
+            occasion.switch = rng.randrange(1, count + 3)
         if rng.random() < 0.2:
             occasion.clear_context = rng.choice([c for c in range(CONTEXTS) if c != context])
             done = assoc.fit_list_cycle(occasion.bundled, count)
@@ -111,8 +129,10 @@ def realistic_script(rng):
             seen = list(dict.fromkeys(seen))
             rng.shuffle(seen)
             bundled = 0 if (step % 17 == 5 and context == 3) else 1
-            script.append(("O", Occasion(context, bundled, 2, seen[:TRACKS], gap=rng.choice([0, 3]),
-                                         done_delay=rng.choice([2, 30]))))
+            narrow = int(10 <= step < 40)
+            switch = rng.randrange(1, len(seen) + 2) if step in (10, 25, 40) else 0
+            script.append(("O", Occasion(context, bundled, 2, seen[:TRACKS], narrow=narrow, switch=switch,
+                                         gap=rng.choice([0, 3]), done_delay=rng.choice([2, 30]))))
         if step == 30:
             script.append(("C", 1))
             paths[1] = [4, 8]
@@ -126,9 +146,34 @@ def realistic_script(rng):
     return script
 
 
-def read_tap_list(path):
-    """Text file: 'occasion CONTEXT BUNDLED GATE BIN...' and 'clear CONTEXT' lines, '#' comments."""
+def narrow_script():
+    """Missed tracks at distances 0 to 3 under gates 0 to 3, with the enable set, clear and switched at every tap."""
     script = []
+    for gate in range(4):
+        for narrow in (0, 1):
+            for distance in range(4):
+                script.append(("C", 0))
+                script.append(("O", Occasion(0, 1, gate, [4, 12, 20, 28])))
+                script.append(("O", Occasion(0, 1, gate, [4, 20])))
+                taps = [12 + distance, 4, 28 - distance, 20]
+                script.append(("O", Occasion(0, 1, gate, taps, narrow=narrow)))
+    # Tracks 1 and 3 missed; taps 0 and 2 want them, so the first tap with the new value decides both claims.
+    for narrow in (0, 1):
+        for switch in range(1, 8):
+            script.append(("C", 1))
+            script.append(("O", Occasion(1, 1, 2, [4, 12, 20, 28, 8, 16])))
+            script.append(("O", Occasion(1, 1, 2, [4, 20, 8, 16])))
+            script.append(("O", Occasion(1, 1, 2, [14, 5, 26, 21, 9, 17], narrow=narrow, switch=switch)))
+    return script
+
+
+def read_tap_list(path):
+    """Text file: 'occasion CONTEXT BUNDLED GATE BIN...', 'clear CONTEXT' and 'narrow ENABLE' lines, '#' comments.
+
+    A narrow line sets the narrow gate enable for the occasions after it.
+    """
+    script = []
+    narrow = 0
     with open(path) as handle:
         for line in handle:
             words = line.split("#")[0].split()
@@ -136,10 +181,12 @@ def read_tap_list(path):
                 continue
             if words[0] == "clear":
                 script.append(("C", int(words[1])))
+            elif words[0] == "narrow":
+                narrow = int(words[1])
             elif words[0] == "occasion":
                 context, bundled, gate = (int(w) for w in words[1:4])
                 taps = [int(w) for w in words[4:]]
-                script.append(("O", Occasion(context, bundled, gate, taps)))
+                script.append(("O", Occasion(context, bundled, gate, taps, narrow=narrow)))
             else:
                 raise ValueError(f"{path}: unknown line: {line.strip()}")
     return script
@@ -147,16 +194,32 @@ def read_tap_list(path):
 
 # EXPECTED RESULTS
 
+def enable_by_tap(occasion):
+    """The enable that each tap's gate flags saw, from the cycle in which the bench inverts it."""
+    count = len(occasion.taps)
+    if not occasion.switch:
+        return [occasion.narrow] * count
+    first_new = max(occasion.switch - 1, 0)
+    return assoc.enable_by_tap(count, occasion.narrow, 1 - occasion.narrow, first_new)
+
+
 def expected(script):
-    model = assoc.Association(tracks=TRACKS)
+    model = assoc.Association(tracks=TRACKS, revision=REVISION)
     results = []
     for kind, item in script:
         if kind == "C":
             model.clear(item)
             continue
         occasion = item
+        narrowed = False
         if occasion.bundled:
-            fit_list, trace = model.associate(occasion.context, occasion.taps, occasion.gate, occasion.narrow)
+            enable = enable_by_tap(occasion)
+            if REVISION == "B":
+                wide = model.copy()
+                wide.revision = "A"
+                narrowed = wide.associate(occasion.context, occasion.taps, occasion.gate)[1] != \
+                    model.copy().associate(occasion.context, occasion.taps, occasion.gate, enable)[1]
+            fit_list, trace = model.associate(occasion.context, occasion.taps, occasion.gate, enable)
         else:
             fit_list, trace = assoc.passthrough(occasion.taps), []
         if occasion.clear_context != NO_CLEAR:
@@ -167,7 +230,7 @@ def expected(script):
             for index, (valid, delay, presence) in enumerate(model.snapshot(context)):
                 if valid:
                     state[(context, index)] = (delay, presence)
-        results.append({"trace": trace, "fit_list": fit_list, "done": done, "state": state})
+        results.append({"trace": trace, "fit_list": fit_list, "done": done, "state": state, "narrowed": narrowed})
     return results
 
 
@@ -183,7 +246,7 @@ def write_script(script, path, rng):
             occasion = item
             bins = occasion.taps + [rng.randrange(32) for _ in range(TRACKS - len(occasion.taps))]
             clear_cycle = occasion.clear_cycle
-            fields = [occasion_id, occasion.context, occasion.bundled, occasion.gate, occasion.narrow,
+            fields = [occasion_id, occasion.context, occasion.bundled, occasion.gate, occasion.narrow, occasion.switch,
                       len(occasion.taps), occasion.gap, occasion.done_delay, occasion.clear_context, clear_cycle]
             handle.write("O " + " ".join(str(v) for v in fields + bins) + "\n")
             occasion_id = (occasion_id + 1) % 4
@@ -194,11 +257,14 @@ def build(form):
     out = os.path.join(BUILD, form)
     os.makedirs(out, exist_ok=True)
     gate = os.path.join(HERE, "chest_clock_gate_model.sv")
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal",
-               "-Wno-lint", "-Wno-style", f"+define+DUT={module}", "--top-module", "assoc_tb",
+    defines = [f"+define+DUT={module}"]
+    if REVISION == "B":
+        defines.append("+define+CHEST_REVB")
+    command = ["verilator", "--binary", "--timing", "-j", str(JOBS), "--timescale", "1ns/1ps", "-Wno-fatal",
+               "-Wno-lint", "-Wno-style"] + defines + ["--top-module", "assoc_tb",
                "-Mdir", out, "-o", "assoc_tb",
                PACKAGE, gate,
-               os.path.join(ROOT, "rtl", "chest_assoc_bank.sv")] + sources + [os.path.join(HERE, "assoc_tb.sv")]
+               os.path.join(RTL, "chest_assoc_bank.sv")] + sources + [os.path.join(HERE, "assoc_tb.sv")]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(out, "assoc_tb")
 
@@ -244,6 +310,7 @@ def compare(name, script, records, times, ended):
     if len(records) != len(want):
         errors.append(f"{len(records)} associations logged, {len(want)} expected")
     events = 0
+    narrowed = sum(exp["narrowed"] for exp in want)
     for number, (got, exp) in enumerate(zip(records, want)):
         events += len(exp["trace"])
         if got["trace"] != exp["trace"]:
@@ -264,7 +331,7 @@ def compare(name, script, records, times, ended):
                           f"expected {max(present, released)}")
     for error in errors[:10]:
         print(f"  {name}: {error}")
-    return not errors, len(records), events
+    return not errors, len(records), events, narrowed
 
 
 def main():
@@ -274,9 +341,21 @@ def main():
     parser.add_argument("--occasions", type=int, default=3000)
     parser.add_argument("--taps", action="append", default=[], help="tap-list file to play as well")
     parser.add_argument("--tracks", type=int, help="build with another TRACKS setting, 12 to 20")
+    parser.add_argument("--revision", choices=["A", "B"], default="A",
+                        help="B tests the patched copy that make revb-rtl writes")
+    parser.add_argument("--revb-rtl", default=os.path.join(ROOT, "build", "revb", "rtl"))
+    parser.add_argument("--jobs", type=int, default=4, help="Verilator build threads")
+    parser.add_argument("--build", help="build folder, by default build/assoc or build/revb_unit")
     args = parser.parse_args()
 
-    global PACKAGE, TRACKS
+    global PACKAGE, TRACKS, JOBS, BUILD
+    JOBS = args.jobs
+    if args.revision == "B":
+        use_revision_b(args.revb_rtl)
+        TRACKS = package_tracks(PACKAGE)
+    if args.build:
+        BUILD = os.path.abspath(args.build)
+    os.makedirs(BUILD, exist_ok=True)
     if args.tracks:
         os.makedirs(BUILD, exist_ok=True)
         with open(PACKAGE) as handle:
@@ -287,7 +366,8 @@ def main():
         TRACKS = args.tracks
 
     rng = random.Random(args.seed)
-    scripts = [("random", random_script(rng, args.occasions)), ("realistic", realistic_script(rng))]
+    scripts = [("random", random_script(rng, args.occasions)), ("realistic", realistic_script(rng)),
+               ("narrow", narrow_script())]
     for path in args.taps:
         scripts.append((os.path.basename(path), read_tap_list(path)))
 
@@ -301,9 +381,10 @@ def main():
             log_path = os.path.join(BUILD, f"{form}_{name}.log")
             write_script(script, script_path, random.Random(args.seed))
             records, times, ended = simulate(binary, script_path, log_path)
-            ok, count, events = compare(f"{form}/{name}", script, records, times, ended)
+            ok, count, events, narrowed = compare(f"{form}/{name}", script, records, times, ended)
             verdict = "pass" if ok else "FAIL"
-            print(f"{form:12s} {name:12s} {count:5d} associations {events:6d} claim events: {verdict}")
+            extra = f" {narrowed:4d} narrowed" if REVISION == "B" else ""
+            print(f"{form:12s} {name:12s} {count:5d} associations {events:6d} claim events{extra}: {verdict}")
             passed += ok
             failed += not ok
     print(f"{passed} passed, {failed} failed")
