@@ -6,7 +6,7 @@ REVB_DIR = build/revb
 REVB_PATCH = eco/chest_revb.patch
 REVB_DESIGN = eco/design_revb.json
 
-.PHONY: revb-rtl revb-design
+.PHONY: revb-rtl revb-design revb-units
 
 revb-rtl:
 	rm -rf $(REVB_DIR)/rtl
@@ -22,3 +22,7 @@ revb-design:
 	$(PYTHON) eco/design_revb.py design.json $(REVB_DIR)/design.json --rtl $(REVB_DIR)/rtl
 	@diff -u $(REVB_DESIGN) $(REVB_DIR)/design.json || \
 	  { echo "revb-design: $(REVB_DESIGN) is out of date; copy $(REVB_DIR)/design.json over it"; exit 1; }
+
+# Association unit test on the patched copy, against the model's revision B rules
+revb-units: revb-rtl
+	$(PYTHON) tests/unit/assoc/run.py --revision B
