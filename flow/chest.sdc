@@ -55,6 +55,17 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# REPAIR BOUNDS
+# Mode flow only. Repair works on estimated wires, which came out up to 5% short on slew and 12 ps long on hold at
+# the SRAM inputs once the routed block was extracted. It therefore works to 280 ps of slew against the library's
+# 320, to a fanout of 24, and to 20 ps of hold at every SRAM clock pin, where sign-off checks 10.
+if {$mode eq "flow"} {
+  set_max_transition 280 [current_design]
+  set_max_fanout 24 [current_design]
+  set sram_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]
+  set_clock_uncertainty -hold 20 [get_pins -of_objects $sram_cells -filter "direction == input && name =~ *clk"]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -38,6 +38,9 @@ export ABC_AREA = 0
 # The twiddle, sine and reciprocal tables are ROMs of up to 8,704 bits, which map to gates.
 export SYNTH_MEMORY_MAX_BITS = 8704
 
+# Registers keep their RTL names and encodings
+export SYNTH_CANONICALIZE_TCL = $(CHEST_FLOW)/synth_canonicalize.tcl
+
 # Each unit keeps its hierarchy, so the association cells can be fenced and found again for the revision B change.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000

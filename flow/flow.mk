@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/chest/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/chest/base
-# Detailed routing repeats exactly only at one thread count, and the routed results come from 12.
-NUM_CORES ?= 12
+# Detailed routing repeats exactly only at one thread count. At 12 threads it peaked at 47.8 GB on a 48 GiB machine,
+# so the flow runs at 8.
+NUM_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -11,9 +11,11 @@ set grid_m6_spacing 0.096
 set grid_m6_pitch 5.4
 set grid_m6_offset 0.513
 
-set grid_m7_width 1.9
-set grid_m7_spacing 3.5
-set grid_m7_pitch 10.8
+# The deck caps M7 at 0.64 um and bars widths that are even multiples of 32 nm, so M7 takes 0.608 um straps three
+# times as often as the 1.9 um ones that broke the cap, for about the same metal.
+set grid_m7_width 0.608
+set grid_m7_spacing 1.192
+set grid_m7_pitch 3.6
 set grid_m7_offset 2.0
 
 # M7 to M9 have no more than M4's sheet resistance in this kit, so the upper straps are as wide as the rules allow

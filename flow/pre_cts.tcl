@@ -27,3 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "pre_cts: [expr {[llength $::chest_macro_clocks] / 2}] SRAM clock pins held back from the tree"
+
+# DUMMY LOADS
+# The tree builder balances its branches with unloaded inverters and takes them from any Vt. It gets only LVT cells,
+# so every clock cell is LVT. post_cts.tcl hands the other Vts back before timing repair.
+set ::chest_cts_vt_patterns {*_ASAP7_75t_R *_ASAP7_75t_SL}
+set ::env(DONT_USE_CELLS) [concat $::env(DONT_USE_CELLS) $::chest_cts_vt_patterns]

@@ -14,7 +14,10 @@ PLATFORM = FLOW_HOME / "platforms/asap7"
 WORK = ROOT / "build/checks/targets"
 
 SLVT_SHARE = 0.25
-CELL_ESTIMATE = 50000
+# The plan's first estimate was 50,000 cells. The first synthesis at 12 tracks corrected it to 117,000, and the
+# locked ceiling is twice that.
+FIRST_ESTIMATE = 50000
+CELL_ESTIMATE = 117000
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
@@ -53,8 +56,8 @@ def judge_cells(masters):
     ceiling = cell_ceiling()
     verdict = "PASS" if 0 < total <= ceiling else "FAIL"
     failures += verdict == "FAIL"
-    print(f"check_targets: {verdict} cells {total}, {total / CELL_ESTIMATE:.2f} times the estimate of {CELL_ESTIMATE} "
-          f"(ceiling {ceiling})")
+    print(f"check_targets: {verdict} cells {total}, {total / CELL_ESTIMATE:.2f} times the corrected estimate of "
+          f"{CELL_ESTIMATE} and {total / FIRST_ESTIMATE:.2f} times the first estimate of {FIRST_ESTIMATE} (ceiling {ceiling})")
     return failures
 
 

@@ -101,20 +101,9 @@ names = ["desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "de
   "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "reserved bits: the descriptor uses [10:0], and no register has a writable field above bit 7"
 
-# REGISTERS THAT SYNTHESIS MOVED
-# The rtl check pairs registers by name. What these feed rests on its random runs.
-[[retimed]]
-registers = ["u_assoc.bin_ahead_q"]
-reason = "its next state is decoded from the binary copy of the association state, which Yosys's fsm pass keeps under generated names beside the one-hot state flops"
-
-[[retimed]]
-registers = ["u_fft.g_stage[5].g_flops.u_delay.line*"]
-reason = "Yosys's memory pass widens the eight-word delay line of stage 5 into two 160-bit rows, so RTL word 4r+k, bit b is named line[r][40k+b]"
-
-[[retimed]]
-registers = ["u_fit.fill_count", "u_fit.u_scale.pass_count"]
-reason = "memory_dff folds each counter into the read port of its reciprocal table, so the table's output is registered instead"
-
+# REGISTERS THAT SYNTHESIS REMOVED
+# The rtl check pairs registers by name. What these feed rests on its random runs. Synthesis keeps every other
+# register under its RTL name (flow/synth_canonicalize.tcl).
 [[retimed]]
 registers = ["fwd_tag[25]", "fit_list_presence[0]", "fit_list_presence[8]", "fit_list_presence[16]",
   "fit_list_presence[24]", "fit_list_presence[32]", "fit_list_presence[40]", "fit_list_presence[48]",
