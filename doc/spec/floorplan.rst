@@ -146,8 +146,8 @@ their M4 pins and to the core's M6. No pin slot lies over them.
      - 5.4
    * - M7
      - vertical
-     - 1.9
-     - 10.8
+     - 0.608
+     - 3.6
    * - M8
      - horizontal
      - 2.0
@@ -170,9 +170,14 @@ The first routed database had M7 straps of 0.544 um and M8 and M9 straps of 1.6 
 short of the die edge. It dropped 5.8% on VDD and 5.2% on VSS against 3%, most at the regfile in the south-west
 corner, which is 17 um from the nearest VDD bump and 45 um from the nearest VSS bump. The grid above was chosen by
 trials on a copy of that database (``runs/route_signoff_tracks12.rst``), where it dropped 1.6% on VDD and 2.0% on
-VSS. Routed again (``runs/grid_rebuild_tracks12.rst``) it drops 1.57% and 2.00%. Its M7 straps of 1.9 um break the
-deck's maximum M7 width of 0.64 um (rule M7.W.2), which the technology LEF does not give, so M7 is to be narrowed
-to 0.64 um at most. The trials show that M8, M9 and the regfiles' straps give most of the gain.
+VSS. Routed again (``runs/grid_rebuild_tracks12.rst``) it dropped 1.57% and 2.00%, but its M7 straps of 1.9 um broke
+the deck's maximum M7 width of 0.64 um (rule M7.W.2), which the technology LEF does not give.
+
+We read the deck's width and spacing rules for every grid layer before the next grid. M5 may be at most 0.48 um
+wide, M6 and M7 at most 0.64 um, and M8 and M9 at most 2.0 um (the deck flags only wider than 4 um there). On M5 to
+M7 a width up to the maximum must not be an even multiple of the minimum width (48, 64 and 64 nm steps banned). The
+spacing rules are minimums only, and V6 and V7 cuts need 45 nm. M7 now has straps of 0.608 um (19 times 32 nm)
+every 3.6 um, three times as many as before for about the same metal and the same share of M7's tracks (34%).
 
 Signals route on M2 to M7. M8 and M9 carry only the grid.
 
@@ -190,13 +195,24 @@ are at the south edge near its ports. SDFH has only QN, so the data inverts at e
 low, so the flow puts no buffer at these ports, and the last flop of a chain also feeds the datapath. Stitching
 therefore puts a BUFx4 beside each scan_out pin that has none and drives the port from it.
 
+scan_en reaches every scan flop and clock gate, about 17,800 pins. After stitching, ``flow/scan_enable.tcl`` removes
+the buffers that the placer's timing repair put on it and gives each unit one BUFx16f at the centre of its loads.
+Repair then builds the tree under each unit's buffer, so no branch crosses the block. Before this, one branch of 52
+scan enable pins behind a BUFx6f in the association region broke the slew limit after extraction.
+
 Clock tree
 ----------
 
 The clock enters at the south centre. The tree builder makes one H-tree for the registers on clk_core itself, one
 for the 51 clock gates, and a tree below each gate, and its latency balancer then delays the register tree to meet
 the gated branches. We give it BUFx12 and BUFx16f below a BUFx24 root, clusters of 20 flops within 40 um and a
-buffer every 80 um. Flops and clock buffers are LVT.
+buffer every 80 um. Flops and clock buffers are LVT. The builder balances its branches with unloaded inverters,
+which it takes from any Vt, so during the tree every RVT and SLVT cell is barred and the dummy loads come out LVT.
+
+The builder places a leaf buffer where it formed the cluster, and for a small gated branch that can be the clock
+gate's place. One such buffer sat 75 um from its 11 registers and broke the 60 ps clock-pin slew limit at TT. After
+the tree, ``flow/post_cts.tcl`` moves every leaf buffer that lies more than 25 um from the centre of its sinks to that
+centre, unless the centre is over a macro, and legalizes it.
 
 Clock wires are estimated at the M5 figure (19 ohm/um) in every stage that times or repairs, and global routing puts
 clock nets on M4 to M7, so the tree is built, repaired and routed for the same wires. The platform's own clock figure
@@ -213,7 +229,12 @@ After global routing the registers are clocked 368 to 457 ps after the clock por
 the SRAMs 422 to 458 ps at SS.
 
 Hold repair after the tree may use the HB delay cells, which the platform's pattern for barred cells would otherwise
-take, and works to a margin of 10 ps on top of the SDC's hold uncertainty. ``make flow-clock`` prints the insertion
+take, and works to a margin of 10 ps on top of the SDC's hold uncertainty.
+
+Repair works on estimated wires, and the routed block's extraction came out longer. On the rebuilt grid four
+register-to-SRAM paths that repair had left at +10 ps fell to -1.6 ps at FF, and two nets that met 320 ps of slew on
+the estimate reached 337 ps. In mode flow the SDC therefore asks repair for 20 ps of hold uncertainty at every SRAM
+clock pin (sign-off uses 10 ps), 280 ps of slew and a fanout of 24. These bounds are not in the sign-off modes. ``make flow-clock`` prints the insertion
 delay of every clock group of a database after the tree, at SS and FF.
 
 Checks
