@@ -146,3 +146,52 @@ Second round
      - Open. No occasion time is carried or stored. The specification states that bundled occasions of a context must be
        evenly spaced.
      - none yet
+
+Routed block
+------------
+
+The first routed block was read against the requirements and the plan. Nothing was run for this round itself. The
+fixes and the runs that cover them are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - Revision B copied the enable into each of the intake's four per-occasion records, which adds five flops, four of them
+       outside the association region on the record clock gates, where one new flop on an existing leaf is allowed.
+     - serious
+     - One flop on the gate width's clock gate and scan chain, read directly by the association unit. The interface
+       states when a write takes effect and what an association in progress sees.
+     - revision B bench cases with writes of the enable between and during associations; the frozen check and the
+       project's own check of the new flop's leaf and chain on the revision B database
+   * - 19
+     - The planned size of 50,000 cells came from the plan alone. The first synthesis gave 115,712 cells at 16 tracks and
+       117,070 at 12, with no function that could be cut.
+     - moderate
+     - The planned size is corrected to about 117,000 synthesized cells at 12 tracks, with a ceiling of twice that.
+     - size check of every sign-off run; cell count of ``scripts/check_targets.py``
+   * - 20
+     - The port budgets bound only mode func and gave none for the scan ports, so the constraint check failed on every
+       port in shift and on the scan ports in func.
+     - moderate
+     - Interface budgets in both modes, and a fifth of the chain's clock period at the scan ports, as the SDC sets them.
+     - sdc check of every sign-off run
+   * - 21
+     - The rtl check's one difference came from a read-pointer copy that synthesis made without an RTL partner, so the
+       project's synthesis settings caused it.
+     - moderate
+     - Synthesis keeps register names and encodings, and maps the transform's feed queues and delay lines and the
+       fitter's count tables before memory_dff can fold registers into read ports. Only registers removed as constants
+       stay listed as moved.
+     - rtl check of the sign-off run
+   * - 22
+     - Detailed routing peaked at 47.8 GB on a machine of 48 GiB, so a route could be killed for memory and an hour lost.
+     - serious
+     - The flow runs at 8 threads, pinned in the flow settings, and each routed run records its peak memory and time.
+     - route log and run record of each routed run
