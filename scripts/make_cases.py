@@ -31,6 +31,7 @@ OP_REC_MODE = 0x0D
 OP_EST_MODE = 0x0E
 OP_FIGURE = 0x0F
 OP_SWEEP = 0x10
+OP_CHOICES = 0x11
 
 READ_EXACT = 0
 READ_POLL = 1
@@ -56,9 +57,9 @@ FLAG_FIRST = 1 << 38
 FLAG_MEASURE = 1 << 39
 FLAG_END = 1 << 40
 
-COMMAND_DEPTH = 65536
-EXPECT_DEPTH = 65536
-QUEUE_DEPTH = 65536
+COMMAND_DEPTH = 131072
+EXPECT_DEPTH = 131072
+QUEUE_DEPTH = 131072
 
 # REGISTERS
 ID = 0x000
@@ -70,6 +71,7 @@ OCCASION_COUNT = 0x014
 TRACK_WINDOW = 0x400
 
 GATE_RESET = 2
+NARROW = 1 << 4                          # ASSOC_CTRL[4], revision B
 THRESHOLD_RESET = 0x40
 CONTEXTS = 4
 FULL = 240
@@ -97,15 +99,20 @@ class Segment:
         self.descriptors = []
         self.register_writes = []       # (estimate index, address, value)
         self.context_resets = []        # (estimate index, context)
+        self.occasions = 0
+        self.switches = []              # (write number, record) for a write of the enable inside an association
         self.outputs = None
         self.records = None
         self.traces = None
+        self.choices = {}               # record: outcomes of that occasion's outputs
 
 
 class Case:
-    def __init__(self, name, tracks, seed):
+    def __init__(self, name, tracks, seed, revision="A"):
         self.name = name
         self.tracks = tracks
+        self.revision = revision
+        self.checks = []                # functions of the case that test the model's records against the specification
         self.rng = np.random.default_rng(seed)
         self.commands = []
         self.segments = [Segment()]
@@ -169,6 +176,7 @@ class Case:
             self.commands.append((OP_EST << 56) | flags | (last_flag << 37) | (tag_value << 35) | (antenna << 32) | data)
             self.segment.estimates.append((data, antenna, tag_value, last_flag))
         self.pushed += len(words)
+        self.segment.occasions += 1
         return self.pushed
 
     def wait_idle(self, settle=50):
@@ -197,6 +205,20 @@ class Case:
         """Register write; settings are taken by occasions whose estimates are pushed after it."""
         self.command(OP_REG_WRITE, value, address)
         self.segment.register_writes.append((self.pushed, address, value))
+
+    def switch(self, address, value, record):
+        """Register write that lands inside the association of the segment's record, where any tap may see it first."""
+        self.command(OP_REG_WRITE, value, address)
+        self.segment.switches.append((len(self.segment.register_writes), record))
+        self.segment.register_writes.append((self.pushed, address, value, (record, self.tracks)))
+
+    def write_at(self, address, value, record):
+        """Register write acknowledged after the segment's record has started but before its association."""
+        self.command(OP_REG_WRITE, value, address)
+        self.segment.register_writes.append((self.pushed, address, value, (record, 0)))
+
+    def choices(self, count, mixed):
+        self.command(OP_CHOICES, mixed, count)
 
     def context_reset(self, context):
         self.command(OP_REG_WRITE, 1 << context, CONTEXT_RESET)
@@ -255,16 +277,55 @@ class Case:
 
 
 # MODEL
-def run_model(segment, tracks):
+def model_outputs(segment, tracks, revision, register_writes):
     outputs, records, traces = top.run(segment.estimates, segment.descriptors,
-                                       register_writes=segment.register_writes,
+                                       register_writes=register_writes,
                                        context_resets=segment.context_resets,
-                                       tracks=tracks)
+                                       tracks=tracks, revision=revision)
     if len(outputs) != len(segment.estimates):
         raise RuntimeError("model gave %d outputs for %d estimates" % (len(outputs), len(segment.estimates)))
-    segment.outputs = [(int(data), int(antenna), int(context), int(last)) for data, antenna, context, last in outputs]
-    segment.records = records
-    segment.traces = traces
+    outputs = [(int(data), int(antenna), int(context), int(last)) for data, antenna, context, last in outputs]
+    return outputs, records, traces
+
+
+def record_blocks(outputs, records):
+    """Outputs split by occasion record."""
+    blocks = []
+    start = 0
+    for record in records:
+        length = sum(record["counts"])
+        blocks.append(outputs[start:start + length])
+        start += length
+    if start != len(outputs):
+        raise RuntimeError("the records account for %d of %d outputs" % (start, len(outputs)))
+    return blocks
+
+
+def run_model(segment, tracks, revision):
+    segment.outputs, segment.records, segment.traces = model_outputs(segment, tracks, revision,
+                                                                     segment.register_writes)
+    base = record_blocks(segment.outputs, segment.records)
+
+    # Every tap may be the first to see a write inside an association, and each later tap sees it too
+    for write_number, record in segment.switches:
+        taps = len(segment.records[record]["taps"])
+        outcomes = []
+        for first_new in range(taps, -1, -1):
+            writes = list(segment.register_writes)
+            writes[write_number] = writes[write_number][:3] + ((record, first_new),)
+            outputs, records, _ = model_outputs(segment, tracks, revision, writes)
+            blocks = record_blocks(outputs, records)
+            if blocks[:record] + blocks[record + 1:] != base[:record] + base[record + 1:]:
+                raise RuntimeError("a write inside the association of record %d changes other occasions" % record)
+            outcomes.append(blocks[record])
+        old, new = outcomes[0], outcomes[-1]
+        if old == new:
+            raise RuntimeError("the write inside the association of record %d changes nothing" % record)
+        mixed = []
+        for block in outcomes[1:-1]:
+            if block not in mixed and block != old and block != new:
+                mixed.append(block)
+        segment.choices[record] = [old] + mixed + [new]
 
 
 def output_word(data, antenna, context, last):
@@ -289,12 +350,20 @@ def trace_words(case):
 def write_files(case, directory):
     expected = []
     for index, segment in enumerate(case.segments):
-        run_model(segment, case.tracks)
+        run_model(segment, case.tracks, case.revision)
         if segment.after_reset:
             expected.append(EXPECT_SEGMENT_END << 60)
-        for data, antenna, context, last in segment.outputs:
-            expected.append(output_word(data, antenna, context, last))
+        for record, block in enumerate(record_blocks(segment.outputs, segment.records)):
+            if record in segment.choices:
+                outcomes = segment.choices[record]
+                expected.append((EXPECT_CHOICE << 60) | (len(outcomes) << 32) | len(block))
+                for outcome in outcomes:
+                    expected += [output_word(*output) for output in outcome]
+            else:
+                expected += [output_word(*output) for output in block]
     expected.append(EXPECT_SEGMENT_END << 60)
+    for check in case.checks:
+        check(case.segments)
     for position, segment_index, function in case.pending_reads:
         value = function(case.segments[segment_index]) & 0xFFFFFFFF
         case.commands[position] = (case.commands[position] & ~0xFFFFFFFF) | value
@@ -302,7 +371,8 @@ def write_files(case, directory):
     if len(case.commands) > COMMAND_DEPTH or len(expected) > EXPECT_DEPTH or estimates > QUEUE_DEPTH:
         raise RuntimeError("case %s does not fit the bench's memories" % case.name)
     files = [("commands", case.commands), ("expected", expected)]
-    if case.name in TRACED:
+    # The bench's runs on RTL compare the claim trace, except where a choice leaves it open
+    if not any(segment.switches for segment in case.segments):
         files.append(("trace", trace_words(case)))
     for suffix, words in files:
         with open(os.path.join(directory, "%s_%s.hex" % (case.name, suffix)), "w") as handle:
@@ -471,8 +541,8 @@ def case_tracks(tracks):
     return case
 
 
-def case_settings(tracks):
-    case = Case("settings", tracks, seed=110)
+def case_settings(tracks, revision="A"):
+    case = Case("settings", tracks, seed=110, revision=revision)
 
     # Threshold: a weak path just below and just above each of two complementary thresholds
     for threshold in (0xB5, 0x4A):
@@ -494,8 +564,145 @@ def case_settings(tracks):
         case.wait_idle()
     case.read_all_tracks()
     case.read_counts()
+    if revision == "B":
+        narrow_gate(case)
+        narrow_write_streaming(case)
+        for round_number in range(SWITCH_ROUNDS):
+            narrow_switch_round(case, round_number)
+        case.choices(SWITCH_ROUNDS * CONTEXTS, 2)
     case.end()
     return case
+
+
+# NARROW GATE ENABLE (REVISION B)
+SWITCH_ROUNDS = 2
+SWITCH_PRBS = 16
+SWITCH_DELAY = 518                      # cycles from a third occasion's last estimate to the write of the enable
+
+
+def narrow_channel(delays, powers, steps, seed):
+    return channel.Channel("narrow", [channel.Path(d, p, s) for d, p, s in zip(delays, powers, steps)], seed=seed)
+
+
+def claims_of(trace):
+    return {tap: (track, kind) for _, tap, track, kind in trace}
+
+
+def narrow_gate(case):
+    """Tracks at bins 4, 12 and 20 miss an occasion and come back 2, 1 and 0 bins away, and a track at 28 that
+    missed nothing moves by 2, all within the programmed gate of 2. Context 0 runs with the enable clear, then the
+    enable is written while the block is idle and context 1 runs with it set.
+    """
+    powers = [0.0, -1.0, -2.0, -3.0]
+    steps = [5.0, -4.0, 3.0, 0.0]
+    opened = narrow_channel([4, 12, 20, 28], powers, steps, seed=51)
+    missed = narrow_channel([28], [-3.0], [0.0], seed=52)
+    moved = narrow_channel([6, 13, 20, 30], powers, steps, seed=51)
+    case.write(ASSOC_CTRL, GATE_RESET)
+    case.context_reset(0)
+    case.context_reset(1)
+    for chan in (opened, missed):
+        for context in (0, 1):
+            case.occasion(chan, context, snr_db=30.0)
+    case.occasion(moved, 0, snr_db=30.0)
+    clear_record = case.segment.occasions - 1
+    case.wait_idle()
+    case.write(ASSOC_CTRL, NARROW | GATE_RESET)
+    case.read(ASSOC_CTRL, NARROW | GATE_RESET)
+    case.occasion(moved, 1, snr_db=30.0)
+    set_record = case.segment.occasions - 1
+    case.wait_idle()
+    for context in (0, 1):
+        for track in range(4):
+            case.read_track(context * case.tracks + track, 0)
+    segment_number = len(case.segments) - 1
+
+    # With the enable clear every tap claims its track; with it set the tap 2 bins from a missed track opens one
+    def check(segments):
+        segment = segments[segment_number]
+        expected = {"clear": {6: "claim", 13: "claim", 20: "claim", 30: "claim"},
+                    "set": {6: "open", 13: "claim", 20: "claim", 30: "claim"}}
+        for name, record in (("clear", clear_record), ("set", set_record)):
+            taps = segment.records[record]["taps"]
+            kinds = {taps[tap]: kind for tap, (_, kind) in claims_of(segment.traces[record]).items()}
+            if kinds != expected[name]:
+                raise RuntimeError("narrow gate, enable %s: the model gives %s, the specification %s"
+                                   % (name, kinds, expected[name]))
+    case.checks.append(check)
+
+
+def narrow_write_streaming(case):
+    """The enable is cleared while the next occasion streams in, after its first estimate and before its
+    association. Since the enable is read at the association and not kept in the occasion's record, that occasion
+    sees the enable clear. The occasion before it runs with the enable set.
+    """
+    powers = [0.0, -1.0, -2.0, -3.0]
+    steps = [5.0, -4.0, 3.0, 0.0]
+    opened = narrow_channel([4, 12, 20, 28], powers, steps, seed=53)
+    missed = narrow_channel([28], [-3.0], [0.0], seed=54)
+    moved = narrow_channel([6, 13, 20, 30], powers, steps, seed=53)
+    case.context_reset(2)
+    case.context_reset(3)
+    for chan in (opened, missed):
+        for context in (2, 3):
+            case.occasion(chan, context, snr_db=30.0)
+    case.occasion(moved, 2, snr_db=30.0)
+    set_record = case.segment.occasions - 1
+    start = case.occasion(moved, 3, snr_db=30.0) - 8 * FULL
+    clear_record = case.segment.occasions - 1
+    # The occasion before is associated a few hundred cycles into this one, and this one not before its last estimate
+    case.wait_estimates(start + 1400)
+    case.write_at(ASSOC_CTRL, GATE_RESET, clear_record)
+    case.wait_idle()
+    for context in (2, 3):
+        for track in range(4):
+            case.read_track(context * case.tracks + track, 0)
+    segment_number = len(case.segments) - 1
+
+    def check(segments):
+        segment = segments[segment_number]
+        for name, record, kind in (("set", set_record, "open"), ("clear", clear_record, "claim")):
+            taps = segment.records[record]["taps"]
+            kinds = {taps[tap]: value for tap, (_, value) in claims_of(segment.traces[record]).items()}
+            if kinds.get(6) != kind:
+                raise RuntimeError("write while streaming, enable %s: the model gives %s for the tap at bin 6, the "
+                                   "specification %s" % (name, kinds.get(6), kind))
+    case.checks.append(check)
+
+
+def narrow_switch_round(case, round_number):
+    """Each context in turn gets a third occasion whose association the enable changes in, old to new.
+
+    Five tracks miss the second occasion and return 2 bins away, and a control path at bin 31 stays. The write comes
+    a fixed time after the occasion's last estimate, and the occasion starts 0 to 7 cycles later from one context
+    to the next, so that its association meets the register clock's edges at every phase. The outputs of the
+    occasion may follow any tap as the first to see the new value, and every later tap of the association must see
+    it too. A core reset starts each round, so the outcomes do not carry over.
+    """
+    powers = [0.0, -0.5, -1.0, -1.5, -2.0, -4.0]
+    steps = [4.0, -3.0, 2.0, -5.0, 6.0, 0.0]
+    opened = narrow_channel([1, 7, 13, 19, 25, 31], powers, steps, seed=61 + round_number)
+    missed = narrow_channel([31], [-4.0], [0.0], seed=62 + round_number)
+    moved = narrow_channel([3, 9, 15, 21, 27, 31], powers, steps, seed=61 + round_number)
+    case.wait_idle()
+    case.core_reset()
+    case.core_release()
+    value = 0
+    for chan in (opened, missed):
+        for context in range(CONTEXTS):
+            case.occasion(chan, context, prbs=SWITCH_PRBS, snr_db=30.0)
+    case.wait_idle()
+    for context in range(CONTEXTS):
+        # The read returns on a register clock edge, so the occasion starts at a known phase of that clock
+        case.read(ASSOC_CTRL, value | GATE_RESET)
+        case.wait_cycles(CONTEXTS * round_number + context)
+        end = case.occasion(moved, context, prbs=SWITCH_PRBS, snr_db=30.0)
+        record = case.segment.occasions - 1
+        case.wait_estimates(end)
+        case.wait_cycles(SWITCH_DELAY)
+        value ^= NARROW
+        case.switch(ASSOC_CTRL, value | GATE_RESET, record)
+        case.wait_idle()
 
 
 def high_power_pair():
@@ -578,9 +785,11 @@ def threshold_probe(threshold, above, tracks, seed):
     raise RuntimeError("no threshold probe for %02x with seed %d" % (threshold, seed))
 
 
-def case_registers(tracks):
-    case = Case("registers", tracks, seed=108)
+def case_registers(tracks, revision="A"):
+    case = Case("registers", tracks, seed=108, revision=revision)
     chans = context_channels()
+    # ASSOC_CTRL[4] reads 0 and ignores writes in revision A
+    control = 0x1F if revision == "B" else 0x0F
 
     # Reset values
     for address, value in ((ASSOC_CTRL, GATE_RESET), (DETECT_CTRL, THRESHOLD_RESET), (CONTEXT_RESET, 0),
@@ -593,9 +802,9 @@ def case_registers(tracks):
 
     # Writes and read-back
     case.write(ASSOC_CTRL, 0x1F)
-    case.read(ASSOC_CTRL, 0x0F)
+    case.read(ASSOC_CTRL, 0x1F & control)
     case.write(ASSOC_CTRL, 0xFFFFFFF5)
-    case.read(ASSOC_CTRL, 0x05)
+    case.read(ASSOC_CTRL, 0xF5 & control)
     case.write(DETECT_CTRL, 0x1A5)
     case.read(DETECT_CTRL, 0xA5)
     case.write(DETECT_CTRL, 0x30)
@@ -604,7 +813,7 @@ def case_registers(tracks):
     case.read(CONTEXT_RESET, 0)
     for address in (ID, MISMATCH_COUNT, OCCASION_COUNT, track_address(3, 2), 0x018, 0x005, 0x009):
         case.write(address, 0xFFFFFFFF)
-    case.read(ASSOC_CTRL, 0x05)
+    case.read(ASSOC_CTRL, 0xF5 & control)
     case.read(DETECT_CTRL, 0x30)
     case.read(ID, id_value(tracks))
     case.read(MISMATCH_COUNT, 0)
@@ -714,8 +923,8 @@ def clear_context(words, context, tracks):
         words.pop(context * tracks + track, None)
 
 
-# Cases whose claim trace the bench compares with the model in its runs on RTL
-TRACED = ["workload"]
+# Revision B has files of its own for these, in tests/cases/revb
+REVISION_B_CASES = [case_registers, case_settings]
 
 CASES = [case_workload, case_latency, case_same_context, case_backpressure, case_prb, case_malformed, case_counts,
          case_tracks, case_settings, case_registers]
@@ -727,14 +936,16 @@ def main():
     parser.add_argument("--only", nargs="*", help="case names")
     arguments = parser.parse_args()
     tracks = package_tracks()
-    os.makedirs(arguments.out, exist_ok=True)
-    for builder in CASES:
+    runs = [(builder, "A", arguments.out) for builder in CASES]
+    runs += [(builder, "B", os.path.join(arguments.out, "revb")) for builder in REVISION_B_CASES]
+    for builder, revision, directory in runs:
         name = builder.__name__[len("case_"):]
         if arguments.only and name not in arguments.only:
             continue
-        case = builder(tracks)
-        commands, expected = write_files(case, arguments.out)
-        print("%-13s %6d commands %6d expected" % (name, commands, expected))
+        os.makedirs(directory, exist_ok=True)
+        case = builder(tracks, revision) if revision == "B" else builder(tracks)
+        commands, expected = write_files(case, directory)
+        print("%-13s %s %6d commands %6d expected" % (name, revision, commands, expected))
 
 
 if __name__ == "__main__":

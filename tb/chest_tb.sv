@@ -3,9 +3,9 @@
 module chest_tb;
 
   // LIMITS
-  localparam int COMMAND_DEPTH = 65536;
-  localparam int EXPECT_DEPTH = 65536;
-  localparam int QUEUE_DEPTH = 65536;
+  localparam int COMMAND_DEPTH = 131072;
+  localparam int EXPECT_DEPTH = 131072;
+  localparam int QUEUE_DEPTH = 131072;
   localparam int EVENT_DEPTH = 4096;
   localparam int IDLE_LIMIT = 40000;       // core cycles without progress before the watchdog fires
   localparam int RUN_LIMIT = 400000;       // core cycles in one run
@@ -286,6 +286,11 @@ module chest_tb;
         end_time[end_count] = cycle;
         end_count = end_count + 1;
       end
+`ifdef CHEST_CLAIM_TRACE
+      if (entry[40]) begin
+        $display("INPUT END %0d", cycle);
+      end
+`endif
       reload = 1'b1;
     end
 

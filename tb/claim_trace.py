@@ -53,11 +53,13 @@ def run(binary, test, out):
     lines = open(log_path).read().splitlines()
     claims = [line for line in lines if line.startswith("CLAIM ")]
     summary = [line for line in lines if line.startswith("claim trace: ")]
+    source = [line for line in lines if line.startswith("claim trace from ")]
     passed = bool(lines) and any(line == "BENCH PASS" for line in lines) and not any("BENCH FAIL" in line
                                                                                      for line in lines)
+    # The first line names the case files, since only runs on the same inputs compare
     with open(os.path.join(out, "%s.trace" % test), "w") as handle:
-        handle.write("\n".join(claims) + "\n")
-    return passed, claims, summary, log_path
+        handle.write("\n".join(source[:1] + claims) + "\n")
+    return passed, source[:1] + claims, summary, log_path
 
 
 def main():
@@ -92,13 +94,16 @@ def main():
                 continue
             theirs = open(other).read().splitlines()
             theirs = [line for line in theirs if line]
-            if theirs != claims:
-                first = next((k for k, (a, b) in enumerate(zip(claims, theirs)) if a != b), min(len(claims), len(theirs)))
-                print("  trace differs from %s at event %d (%d against %d events)" % (other, first, len(claims),
-                                                                                       len(theirs)))
+            if theirs[:1] != claims[:1]:
+                print("  not compared with %s, whose run takes other case files" % other)
+            elif theirs != claims:
+                first = next((k for k, (a, b) in enumerate(zip(claims, theirs)) if a != b),
+                             min(len(claims), len(theirs)))
+                print("  trace differs from %s at event %d (%d against %d events)" % (other, first, len(claims) - 1,
+                                                                                       len(theirs) - 1))
                 failed += 1
             else:
-                print("  %d events equal to %s, cycle for cycle" % (len(claims), other))
+                print("  %d events equal to %s, cycle for cycle" % (len(claims) - 1, other))
     return 1 if failed else 0
 
 
