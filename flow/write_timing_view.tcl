@@ -1,6 +1,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# LIBRARIES
+# The flow defines only slow and fast, so the typical list is built from the platform's, with the SRAMs' own views.
 set corner $::env(CHEST_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(CHEST_DB)
@@ -15,19 +23,18 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+set spef $::env(CHEST_VIEWS)/chest_$corner.spef
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-  # The timer sees extracted parasitics only through a SPEF, so they pass through a file of this session's own.
-  set spef $::env(CHEST_RUN)/chest_$corner.spef
+  # The timer sees extracted parasitics only through a SPEF
   write_spef $spef
   read_spef $spef
-  file delete $spef
 } else {
-  utl::warn FLW 902 "[file tail $::env(CHEST_DB)] has no detailed routes: the $corner model rests on estimates"
+  utl::warn FLW 902 "[file tail $::env(CHEST_DB)] has no detailed routes: the $corner views rest on estimates"
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -global_routing
+  estimate_parasitics -global_routing -spef_file $spef
 }
 
 # MODEL
