@@ -25,6 +25,7 @@ clock sets gate widths and thresholds and resets contexts. The ports, registers 
    spec/floorplan
    spec/verification
    design_review
+   integration
 
 Sizing
 ------
