@@ -160,7 +160,7 @@ those registers. The minimum delay outside is 0 on every port, so hold is met wi
      - held by case analysis: 0 in mode func, 1 in mode shift
    * - rst_core_n, rst_reg_n
      - asynchronous
-     - 1 ns to the synchronizer inside the block, no hold check; held at 1 in mode shift
+     - 1 ns to the synchronizer inside the block, no hold check, and held at 1 in mode shift
 
 The block was signed off with each input driven by a BUFx2_ASAP7_75t_R and each output loaded with 10 fF. The views
 keep the load and leave out the driving cell, because the chip's own drivers take its place.
