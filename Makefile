@@ -26,9 +26,9 @@ units:
 	$(PYTHON) tests/unit/io/run.py
 	$(PYTHON) tests/unit/assoc/run.py
 
-# Association forms proved equal by induction at 8 tracks; at 12 the induction has not finished
+# Association forms proved equal at the package's TRACKS, as three lemmas
 proof:
-	formal/run_proof.sh 8 prove
+	formal/run_proof_full.sh
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
