@@ -26,6 +26,7 @@ clock sets gate widths and thresholds and resets contexts. The ports, registers 
    spec/verification
    design_review
    integration
+   association_closure
 
 Sizing
 ------
