@@ -243,6 +243,11 @@ class Case:
             for chunk in range(8):
                 self.read_track(word, chunk)
 
+    def read_context_tracks(self, context):
+        """Valid, delay and presence of every track of a context, in the first part of each word."""
+        for track in range(self.tracks):
+            self.read_track(context * self.tracks + track, 0)
+
     def read_track(self, word, chunk):
         """Track window read, against the model's store once the traffic pushed so far is done."""
         pushed = self.pushed
@@ -529,12 +534,21 @@ def case_tracks(tracks):
     case.occasion(channel.channel_dense(seed=33, offset=1), 0)
     # Context 1 opens its tracks in an order that rests on bit 33 of a window power sum
     case.occasion(None, 1, samples=high_power_pair())
+    # Later occasions rewrite most track words, so the opens are read back before them
+    case.wait_idle()
+    case.read_context_tracks(0)
+    case.read_context_tracks(1)
     # Twelve bundled occasions of context 2 fill its window of eight and wrap its ring. Context 3 runs eight times
-    # between them, so that its tracks fill all eight presence bits.
+    # between them, so that its tracks fill all eight presence bits. The claims of one occasion, and the replaces
+    # of the first one beyond the gate, are read back as well.
     for number in range(12):
         case.occasion(dense if number < 8 else moved, 2)
         if number % 2 or number < 4:
             case.occasion(other, 3)
+        if number in (5, 8):
+            case.wait_idle()
+            case.read_context_tracks(2)
+            case.read_context_tracks(3)
     case.wait_idle()
     case.read_all_tracks()
     case.end()
