@@ -1,0 +1,111 @@
+include = "signoff/chest.limits.toml"
+name = "chest-revb"
+design = "eco/design_revb.json"
+patience = 4
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/chest.sdc"]
+vars = { CHEST_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/chest.sdc"]
+vars = { CHEST_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# CROSSINGS
+# The register port is a four-phase handshake. The request level and the done level each cross on a two-flop
+# synchronizer, and the address, write flag and data beside them are held steady until the other side has seen
+# the level, so each side takes them only when its synchronized level changes.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.request", "u_regs.u_core.done"]
+reason = "request and done levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.request_addr", "u_regs.u_port.request_write", "u_regs.u_port.request_wdata"]
+reason = "held by clk_reg from the request until the done level returns; clk_core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.done_rdata"]
+reason = "held by clk_core from done until the request falls; clk_reg takes it on the synchronized done"
+
+# Resets assert at once and release through their own domain's synchronizer. In test mode the pin drives the
+# reset directly, so the entries cover mode func only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset of clk_core, released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.first_stage", "u_reg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset of clk_reg, released through u_reg_reset_sync"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[16]",
+  "desc_data[17]", "desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]", "desc_data[22]",
+  "desc_data[23]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]",
+  "desc_data[29]", "desc_data[30]", "desc_data[31]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]",
+  "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+  "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+  "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+  "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reserved bits: the descriptor uses [10:0], and no register has a writable field above bit 7"
+
+# FAULTS
+# Mutants are drawn over all modules, as in revision A, and the draw seldom lands on the few lines that revision B
+# changes. Each change is therefore also broken on purpose in the ECO patch, and the bench must catch it.
+[[fault]]
+patch = "tb/faults/narrow_every_track.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/narrow_to_zero.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/enable_from_bit3.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+# LAYOUT
