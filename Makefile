@@ -2,8 +2,8 @@
 SIGNOFF := signoff run signoff/chest.toml
 PYTHON ?= python3
 
-.PHONY: all bench cases units proof ci ci-function ci-units ci-flow ci-early signoff signoff-run signoff-own \
-  signoff-sources pin-order $(OWN_CHECKS) clean
+.PHONY: all bench cases units proof paths ci ci-function ci-function-revb ci-claim-trace ci-units ci-flow ci-early signoff \
+  signoff-run signoff-own signoff-sources pin-order $(OWN_CHECKS) clean
 
 all: bench
 
@@ -32,7 +32,7 @@ proof:
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-function ci-units ci-flow ci-early
+CI_STEPS := ci-function ci-function-revb ci-claim-trace ci-units ci-flow ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -44,6 +44,23 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
+
+# Revision B on its patched copy of the RTL, with its own faults in the logic that the patch changes
+ci-function-revb: revb-rtl
+	signoff run signoff/chest_revb.toml --only lock,design,bench,mutants,faults -j $(NUM_CORES) \
+	  --out build/signoff/revb-function
+
+# Claim trace of every bench run against the model, with the plain and the restructured association form, and
+# revision B's against revision A's where both take the same case files
+TRACE_TESTS = workload latency same_context backpressure prb malformed counts tracks settings registers
+TRACE_OUT = build/bench_revb
+
+ci-claim-trace: revb-rtl
+	$(PYTHON) tb/claim_trace.py --form restructured --tests $(TRACE_TESTS) --out $(TRACE_OUT)/trace-a
+	$(PYTHON) tb/claim_trace.py --form plain --tests $(TRACE_TESTS) --out $(TRACE_OUT)/trace-plain \
+	  --against $(TRACE_OUT)/trace-a
+	$(PYTHON) tb/claim_trace.py --design eco/design_revb.json --tests $(filter-out settings,$(TRACE_TESTS)) \
+	  --out $(TRACE_OUT)/trace-b --against $(TRACE_OUT)/trace-a
 
 ci-units: units
 
@@ -106,3 +123,15 @@ signoff-sources:
 	  openroad -exit -no_init flow/bump_sources.tcl
 
 clean: flow-clean
+
+# Worst paths of the routed database in each mode, setup at SS and hold at FF, from the sign-off run's parasitics
+PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+paths:
+	mkdir -p build/paths
+	for mode in func shift; do for corner in SS FF; do \
+	  CHEST_MODE=$$mode CHEST_CORNER=$$corner CHEST_DB=$(abspath $(FINAL_DB)) CHEST_SDC=$(abspath flow/chest.sdc) \
+	    CHEST_SPEF=$(abspath $(PATHS_SPEF_DIR))/$$corner.spef CHEST_WORK=$(abspath build/paths/liberty) \
+	    FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/report_paths.tcl >build/paths/$${mode}_$${corner}.log 2>&1 || exit 1; \
+	  grep -q 'report_paths: mode' build/paths/$${mode}_$${corner}.log || exit 1; \
+	done; done
