@@ -124,14 +124,13 @@ signoff-sources:
 
 clean: flow-clean
 
-# Worst paths of the routed database in each mode, setup at SS and hold at FF, from the sign-off run's parasitics
-PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# Worst endpoints of a whole sign-off run in each mode, and the routed association loop, as an excerpt for runs/
+PATHS_SOURCE ?= the routed database
 paths:
 	mkdir -p build/paths
-	for mode in func shift; do for corner in SS FF; do \
-	  CHEST_MODE=$$mode CHEST_CORNER=$$corner CHEST_DB=$(abspath $(FINAL_DB)) CHEST_SDC=$(abspath flow/chest.sdc) \
-	    CHEST_SPEF=$(abspath $(PATHS_SPEF_DIR))/$$corner.spef CHEST_WORK=$(abspath build/paths/liberty) \
-	    FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init -threads $(NUM_CORES) flow/report_paths.tcl >build/paths/$${mode}_$${corner}.log 2>&1 || exit 1; \
-	  grep -q 'report_paths: mode' build/paths/$${mode}_$${corner}.log || exit 1; \
-	done; done
+	CHEST_MODE=func CHEST_CORNER=SS CHEST_DB=$(abspath $(FINAL_DB)) CHEST_SDC=$(abspath flow/chest.sdc) \
+	  CHEST_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef CHEST_WORK=$(abspath build/paths/liberty) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) flow/report_assoc_loop.tcl \
+	  >build/paths/assoc_loop.log 2>&1
+	$(PYTHON) scripts/path_excerpts.py $(SIGNOFF_OUT) build/paths/assoc_loop.log runs/chest_paths.txt \
+	  --source '$(PATHS_SOURCE)'
