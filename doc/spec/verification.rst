@@ -319,11 +319,33 @@ runs.
 - ``scripts/scan_shift.py`` traces every chain in the netlist and shifts a pattern through it with scan_en and
   test_mode high, checking each bit at scan_out. ``--break link`` and ``--break enable`` cut chain 0 and must fail.
 
+Revision B and the claim trace
+------------------------------
+
+With the define ``CHEST_REVB`` the bench runs on the revision B copy of the RTL and takes its case files from
+``tests/cases/revb/`` where they exist (``make ci-function-revb``, through ``signoff/chest_revb.toml``). The registers
+run reads ASSOC_CTRL[4] back. The settings run claims a track that missed the latest occasion within the programmed
+gate with the bit clear and within one bin with it set, writes the bit between two occasions and while the next
+occasion streams in, and writes it eight times inside an association, where every output must be one of the outcomes
+that the monotone rule of the interface allows and at least two must be mixed. Three deliberate faults in the patch
+(every track narrowed, a gate of 0 bins, the enable loaded from bit 3) are listed as faults and must be caught.
+
+Built with ``CHEST_CLAIM_TRACE``, the bench also records the association claim trace and compares it with the
+model's, cycle for cycle (``make ci-claim-trace``, ``tb/claim_trace.py``). It runs the sustained workload and the other
+runs once with the restructured form and once with the plain form in its place, and compares the two traces with each
+other and, for revision B with the bit clear, with revision A's. The results are in ``runs/assoc_claim_trace.rst``.
+This build has hierarchical references, so it stays out of the sign-off bench and the netlist runs.
+
 Not covered
 -----------
 
 - Scan shift and test_mode are held at 0. Scan is checked by its own shift simulation.
-- The revision B enable reads 0 and ignores writes, and nothing more of it is exercised here.
+- In revision A the enable reads 0 and ignores writes, and nothing more of it is exercised there.
+- The model applies a write of ASSOC_CTRL[4] from the first occasion whose first estimate follows the write, while the
+  interface gives the new value to every association that starts after the acknowledge. The revision B settings run
+  names the occasion that must see the write, so the bench follows the interface, but the model's default does not.
+- The write-inside-association sweep is timed to the RTL's association start (518 cycles after the last estimate at
+  16 PRB). If that timing moves, the run fails on too few mixed outcomes rather than passing untested.
 - MISMATCH_COUNT saturation and OCCASION_COUNT wrap-around are out of reach of a short run.
 - Uneven spacing of bundled occasions is not exercised, since the fit assumes even spacing.
-- The association claim trace is compared cycle for cycle in the association unit test, not here.
+- The claim trace build runs outside the sign-off bench, so neither mutants nor the netlist runs see it.
