@@ -26,3 +26,43 @@ revb-design:
 # Association unit test on the patched copy, against the model's revision B rules
 revb-units: revb-rtl
 	$(PYTHON) tests/unit/assoc/run.py --revision B
+
+# REVISION B LAYOUT
+# Revision B is synthesized from the patched copy with revision A's settings. flow/eco_cones.py finds the registers
+# whose next state changed and writes their new logic, cut at nets that revision A's routed database already has,
+# and flow/eco_revb.tcl patches, places and routes it on that database as the flow variant eco, so revision A's
+# results stay as they are. Detailed routing repeats exactly only at one thread count, NUM_CORES.
+REVB_START ?= $(FLOW_RESULTS)/6_final.odb
+REVB_FLOW = $(abspath build/revb/flow)
+REVB_SYNTH = $(REVB_FLOW)/results/asap7/chest/base/1_2_yosys.v
+REVB_RESULTS = $(REVB_FLOW)/results/asap7/chest/eco
+REVB_WORK = build/revb_eco/patch
+REVB_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(REVB_FLOW) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(REVB_FLOW_ARGS)
+REVB_SIGNOFF_OUT = build/signoff/revb
+
+.PHONY: revb revb-synth revb-patch revb-route revb-finish revb-check revb-signoff
+
+revb: revb-finish revb-check
+
+revb-synth: revb-rtl
+	$(REVB_ORFS) VERILOG_FILES="$(abspath $(REVB_DIR)/rtl/chest_pkg.sv) \
+	  $$(ls $(abspath $(REVB_DIR)/rtl)/*.sv | grep -v /chest_pkg.sv | tr '\n' ' ')" synth
+
+revb-patch: revb-synth
+	$(PYTHON) flow/eco_cones.py --start $(REVB_START) --netlist $(REVB_SYNTH) --work $(REVB_WORK)
+
+revb-route: revb-patch
+	CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_PATCH=$(abspath $(REVB_WORK)/patch.tcl) \
+	  $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_revb.tcl) RUN_LOG_NAME_STEM=eco_revb
+
+revb-finish: revb-route
+	$(REVB_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# The enable flop's clock-gate leaf and scan chain
+revb-check:
+	openroad -python -exit -no_init scripts/check_revb_flop.py $(REVB_RESULTS)/6_final.odb --start $(REVB_START)
+
+revb-signoff:
+	signoff run signoff/chest_revb.toml -j $(NUM_CORES) --out $(REVB_SIGNOFF_OUT) -D revb_start=$(REVB_START) \
+	  $(SIGNOFF_ARGS)

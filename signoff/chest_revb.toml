@@ -109,3 +109,34 @@ build = "make revb-rtl"
 fails = "bench"
 
 # LAYOUT
+# The revision B database comes from eco/revb.mk on revision A's routed database. revb_flow and revb_start name
+# another run of it, such as one on an older start database (-D revb_flow=... -D revb_start=...).
+[vars]
+revb_flow = "build/revb/flow"
+revb_start = "build/flow/results/asap7/chest/base/6_final.odb"
+
+[files]
+synth = "$revb_flow/results/asap7/chest/base/1_2_yosys.v"
+odb = "$revb_flow/results/asap7/chest/eco/6_final.odb"
+gds = "$revb_flow/results/asap7/chest/eco/6_final.gds"
+
+# FROZEN FROM REVISION A
+# Every start cell keeps its place, including those outside the association region, and the grid's own layers
+# above the signal layers stay as they were.
+[frozen]
+start = "$revb_start"
+keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["u_regs/u_core.cfg_narrow_missed*"]
+reason = "u_regs/u_core.cfg_narrow_missed is the one new flop, the narrow gate enable, a new sink on its clock gate's leaf"
+
+# ECO SIZE
+# The requirements allow 250 cells added or moved.
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0

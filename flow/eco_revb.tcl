@@ -1,0 +1,409 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# START DATABASE
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set start $::env(CHEST_ECO_START)
+read_db $start
+read_sdc [file rootname $start].sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(CHEST_ECO_PATCH)
+
+# PATCH NETS
+# Database names escape the brackets of a register's name, and the netlist that the patch came from does not.
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+  }
+  return $inst
+}
+
+# The patch names a net of the database by a pin on it or by its port, and its own nets by name.
+proc eco_net {reference} {
+  global block new_nets
+  lassign $reference kind name pin
+  switch $kind {
+    pin {
+      set inst [find_inst $name]
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+        error "eco_revb: no net on $name/$pin"
+      }
+      return [[$inst findITerm $pin] getNet]
+    }
+    port {
+      return [[$block findBTerm $name] getNet]
+    }
+    new {
+      if {![dict exists $new_nets $name]} {
+        dict set new_nets $name [odb::dbNet_create $block $name]
+      }
+      return [dict get $new_nets $name]
+    }
+  }
+  error "eco_revb: unknown net reference $reference"
+}
+
+# Every net whose pins change is routed again, so each is recorded here
+proc touch {net} {
+  global touched
+  dict set touched [$net getName] $net
+}
+
+set new_nets {}
+set touched {}
+set added_cells {}
+set flop_place {}
+
+# CLOCK LEAF AND SCAN CHAIN OF THE NEW FLOPS
+# A new flop hangs on the leaf of its clock gate that drives the fewest sinks, and joins the scan chain right after
+# the first register of that leaf by name.
+proc gate_leaves {gate_net} {
+  global block
+  set leaves {}
+  set pending [list [$block findNet $gate_net]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves [list $sinks [$net getName] $net]
+    }
+  }
+  return [lsort -integer -index 0 [lsort -index 1 $leaves]]
+}
+
+# The scan input pin that a scan output reaches through buffers and inverters
+proc chain_successor {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      return $bterm
+    }
+  }
+  error "eco_revb: the chain ends after [$net getName]"
+}
+
+# CELLS
+# Clock, scan enable and scan input of a new flop are left for the stitching below.
+set flops {}
+foreach entry $eco_cells {
+  lassign $entry name master_name scope connections
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  dict set added_cells $name $inst
+  foreach {pin reference} $connections {
+    if {[lindex $reference 0] eq "clock"} {
+      lappend flops [list $inst [lindex $reference 1]]
+      continue
+    }
+    if {[lindex $reference 0] in {scan_in scan_enable}} continue
+    set net [eco_net $reference]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+
+# STITCHING
+foreach entry $flops {
+  lassign $entry inst gate_net
+  set leaf [lindex [gate_leaves $gate_net] 0]
+  set leaf_net [lindex $leaf 2]
+  set neighbour ""
+  foreach iterm [$leaf_net getITerms] {
+    set candidate [$iterm getInst]
+    if {[regexp {^SDF} [[$candidate getMaster] getName]] && [$candidate getName] ne [$inst getName]
+        && ($neighbour eq "" || [string compare [$candidate getName] [$neighbour getName]] < 0)} {
+      set neighbour $candidate
+    }
+  }
+  [$inst findITerm CLK] connect $leaf_net
+  touch $leaf_net
+  set scan_enable [[$neighbour findITerm SE] getNet]
+  [$inst findITerm SE] connect $scan_enable
+  touch $scan_enable
+
+  set successor [chain_successor [[$neighbour findITerm QN] getNet]]
+  if {![string match *dbITerm $successor]} {
+    error "eco_revb: [$neighbour getName] is the last flop of its chain"
+  }
+  set chain_in [$successor getNet]
+  $successor disconnect
+  [$inst findITerm SI] connect $chain_in
+  touch $chain_in
+  $successor connect [[$inst findITerm QN] getNet]
+  utl::report "eco_revb: [$inst getName] on leaf [$leaf_net getName] of [lindex $leaf 0] sinks, after\
+    [$neighbour getName] and before [[$successor getInst] getName] in its scan chain"
+  dict set flop_place [$inst getName] $neighbour
+}
+
+# CHANGED REGISTERS
+set swept_nets {}
+foreach entry $eco_reconnect {
+  lassign $entry name pin reference
+  set iterm [[find_inst $name] findITerm $pin]
+  lappend swept_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  set net [eco_net $reference]
+  $iterm connect $net
+  touch $net
+}
+
+# DEAD GATES
+# A net that lost its last load goes, with the gate that drove it, and so on up the cone.
+set removed_cells {}
+while {[llength $swept_nets]} {
+  set net [$block findNet [lindex $swept_nets 0]]
+  set swept_nets [lrange $swept_nets 1 end]
+  if {$net eq "NULL"} continue
+  if {[dict exists $touched [$net getName]]} {
+    dict unset touched [$net getName]
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} {
+    touch $net
+    continue
+  }
+  if {$driver ne "" && ![regexp {^(SDF|DFF|ICG|fake)} [[$driver getMaster] getName]]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend swept_nets [[$iterm getNet] getName]
+      }
+    }
+    lappend removed_cells [$driver getName]
+    odb::dbInst_destroy $driver
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+}
+utl::report "eco_revb: [dict size $added_cells] cells added, [llength $removed_cells] removed"
+
+# PLACEMENT
+# A new cell starts at the centre of the cells it connects to, inside the association region if it belongs to the
+# unit, and a new flop beside the register after which it joined the chain. Fill is cleared only around these
+# points, and every other cell is locked while the legalizer runs.
+set group [$block findGroup assoc_group]
+set fence [lindex [[$block findRegion assoc_region] getBoundaries] 0]
+set row [expr {round(0.27 * $dbu)}]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set targets {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  dict for {name inst} $added_cells {
+    if {[dict exists $targets $name]} continue
+    if {[dict exists $flop_place $name]} {
+      dict set targets $name [centre [dict get $flop_place $name]]
+      continue
+    }
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} continue
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq $name} continue
+        if {[dict exists $added_cells $other_name]} {
+          if {[dict exists $targets $other_name]} { lappend points [dict get $targets $other_name] }
+        } else {
+          lappend points [centre [$other getInst]]
+        }
+      }
+    }
+    if {![llength $points] && $pass < 3} continue
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [expr {max([llength $points], 1)}]
+    dict set targets $name [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
+}
+
+dict for {name inst} $added_cells {
+  lassign [dict get $targets $name] x y
+  set master [$inst getMaster]
+  if {[string match "u_assoc/*" $name]} {
+    $group addInst $inst
+    set x [expr {min(max($x, [$fence xMin]), [$fence xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$fence yMin]), [$fence yMax] - [$master getHeight])}]
+  } elseif {$x > [$fence xMin] - [$master getWidth] && $x < [$fence xMax] && $y > [$fence yMin] - $row
+            && $y < [$fence yMax]} {
+    # outside the unit, so out of its region by the shortest way
+    set moves [list [list [expr {$x - [$fence xMin] + [$master getWidth]}] x [expr {[$fence xMin] - [$master getWidth]}]] \
+      [list [expr {[$fence xMax] - $x}] x [$fence xMax]] \
+      [list [expr {$y - [$fence yMin] + $row}] y [expr {[$fence yMin] - $row}]] \
+      [list [expr {[$fence yMax] - $y}] y [$fence yMax]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance axis value
+    set $axis $value
+  }
+  dict set targets $name [list $x $y]
+  $inst setLocation [expr {int($x)}] [expr {int($y) / $row * $row}]
+  $inst setPlacementStatus PLACED
+}
+
+set fill_window [expr {round(3.0 * $dbu)}]
+set fill_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  lassign [centre $inst] x y
+  dict lappend fill_by_row [expr {$y / $row}] [list $x $inst]
+}
+set fill_removed 0
+dict for {name target} $targets {
+  lassign $target x y
+  set target_row [expr {int($y) / $row}]
+  for {set r [expr {$target_row - 2}]} {$r <= $target_row + 2} {incr r} {
+    if {![dict exists $fill_by_row $r]} continue
+    set kept {}
+    foreach entry [dict get $fill_by_row $r] {
+      lassign $entry fill_x inst
+      if {abs($fill_x - $x) < $fill_window} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+      } else {
+        lappend kept $entry
+      }
+    }
+    dict set fill_by_row $r $kept
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {20 4}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+dict for {name inst} $added_cells {
+  lassign [dict get $targets $name] x y
+  lassign [$inst getLocation] lx ly
+  set moved [expr {max($moved, abs($lx - $x) + abs($ly - $y))}]
+}
+utl::report [format "eco_revb: %d new cells legalized, at most %.2f um from their targets; %d fill cells cleared" \
+  [dict size $added_cells] [expr {$moved / double($dbu)}] $fill_removed]
+global_connect
+
+# ROUTING
+# Only the touched nets are routed again. Every other signal net is held as a special net, its wiring copied to
+# special wires, so the router keeps it as it is and routes around it; the whole design would need about 40 GB.
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set path_itr [odb::new_dbWirePathItr]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbWirePathItr_begin $path_itr $wire
+  while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+}
+utl::report "eco_revb: [dict size $touched] nets to route, [llength $held] held"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1
+
+foreach net $held {
+  $net destroySWires
+  $net clearSpecial
+}
+set unrouted {}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "eco_revb: [llength $unrouted] nets are not routed, such as [lindex $unrouted 0]"
+}
+
+# FILL
+filler_placement -prefix ECO_REVB_FILL_ $::env(FILL_CELLS)
+check_placement
+
+# REVISION B DATABASE
+set report [open $::env(REPORTS_DIR)/eco_revb_cells.txt w]
+puts $report "added [dict size $added_cells]"
+foreach name [lsort [dict keys $added_cells]] {
+  puts $report "added $name [[[dict get $added_cells $name] getMaster] getName]"
+}
+puts $report "removed [llength $removed_cells]"
+foreach name [lsort $removed_cells] {
+  puts $report "removed $name"
+}
+puts $report "rerouted [dict size $touched]"
+foreach name [lsort [dict keys $touched]] {
+  puts $report "rerouted $name"
+}
+close $report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file rootname $start].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
