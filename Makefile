@@ -31,13 +31,27 @@ proof:
 	formal/run_proof_full.sh
 
 # CI
-# Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-function ci-function-revb ci-claim-trace ci-units ci-flow ci-early
+# Two groups run side by side, the flow on 8 threads and the function checks on 6. Each step runs even when an
+# earlier one failed, its log is printed when its group ends, and the last line counts the steps.
+CI_FLOW_STEPS := ci-flow ci-early
+CI_FUNCTION_STEPS := ci-function ci-function-revb ci-claim-trace ci-units
+CI_LOGS := build/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	run_group() { \
+	  cores=$$1; shift; \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step NUM_CORES=$$cores >$(CI_LOGS)/$$step.log 2>&1; then \
+	      echo pass >$(CI_LOGS)/$$step.result; else echo fail >$(CI_LOGS)/$$step.result; fi; \
+	  done; \
+	}; \
+	run_group 8 $(CI_FLOW_STEPS) & run_group 6 $(CI_FUNCTION_STEPS) & wait; \
+	passed=0; failed=0; \
+	for step in $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS); do \
+	  echo "==== CI step $$step"; cat $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
