@@ -1,6 +1,9 @@
 // The restructured association alone keeps its order registers in step with its tap and track registers.
 module assoc_order
   import chest_pkg::*;
+#(
+  parameter int TRACK = -1              // the terms of this track alone, or of every track
+)
 (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -46,7 +49,9 @@ module assoc_order
 
   logic holds;
 
-  assoc_order_invariant u_invariant (
+  assoc_order_invariant #(
+    .TRACK (TRACK)
+  ) u_invariant (
     .state          (u_assoc.state),
     .bundled        (u_assoc.bundled_q),
     .gate           (u_assoc.gate_q),

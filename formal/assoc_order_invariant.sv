@@ -1,6 +1,9 @@
 // The order registers of the restructured association agree with the tap and track registers they were computed from.
 module assoc_order_invariant
   import chest_pkg::*;
+#(
+  parameter int TRACK = -1              // the terms of this track alone, or of every track
+)
 (
   input  logic [2:0]                     state,
   input  logic                           bundled,
@@ -35,6 +38,9 @@ module assoc_order_invariant
   always_comb begin
     holds = 1'b1;
     for (int i = 0; i < TRACKS; i++) begin
+      if ((TRACK >= 0) & (i != TRACK)) begin
+        continue;
+      end
       if (state == LOOP) begin
         holds = holds & (candidate[i] == (distance(tap_bin, track_delay[i]) <= BIN_W'(gate)));
       end

@@ -18,30 +18,31 @@ for proof in assoc_order assoc_equiv_state assoc_equiv_events; do
     formal/$proof.sby > $work/$proof.sby
 done
 
-# One copy of the claim task for every bit, and one for claim_hit at BIT = TRACKS
-bit=0
-while [ $bit -le $tracks ]; do
-  sed "s/^claim: read_slang -G PART=0 -G BIT=0 /claim: read_slang -G PART=0 -G BIT=$bit /" \
-    $work/assoc_equiv_events.sby > $work/assoc_equiv_claim_$bit.sby
-  bit=$((bit + 1))
+# RUNS
+# The order registers are proved one track a run and the claims one bit a run, with claim_hit at BIT = TRACKS.
+runs=$work/runs.txt
+: > $runs
+index=0
+while [ $index -le $tracks ]; do
+  if [ $index -lt $tracks ]; then
+    sed "s/^read_slang --top assoc_order /read_slang -G TRACK=$index --top assoc_order /" \
+      $work/assoc_order.sby > $work/assoc_order_$index.sby
+    grep -q "TRACK=$index " $work/assoc_order_$index.sby
+    echo "order_$index $work/assoc_order_$index.sby prove" >> $runs
+  fi
+  sed "s/^claim: read_slang -G PART=0 -G BIT=0 /claim: read_slang -G PART=0 -G BIT=$index /" \
+    $work/assoc_equiv_events.sby > $work/assoc_equiv_claim_$index.sby
+  grep -q "BIT=$index " $work/assoc_equiv_claim_$index.sby
+  echo "claim_$index $work/assoc_equiv_claim_$index.sby claim" >> $runs
+  index=$((index + 1))
 done
+echo "state $work/assoc_equiv_state.sby prove" >> $runs
+echo "opens $work/assoc_equiv_events.sby opens" >> $runs
+echo "replaces $work/assoc_equiv_events.sby replaces" >> $runs
+echo "index $work/assoc_equiv_events.sby index" >> $runs
 
-# LEMMAS
 # Each run must end in PASS within the limit. sby exits non-zero on a failure, an error or an undecided proof, and
 # timeout on a time-out.
-timeout $limit sby -f -d $work/order $work/assoc_order.sby prove
-timeout $limit sby -f -d $work/state $work/assoc_equiv_state.sby prove
-
-# CLAIM EVENTS
-{
-  bit=0
-  while [ $bit -le $tracks ]; do
-    echo "claim_$bit $work/assoc_equiv_claim_$bit.sby claim"
-    bit=$((bit + 1))
-  done
-  echo "opens $work/assoc_equiv_events.sby opens"
-  echo "replaces $work/assoc_equiv_events.sby replaces"
-} | xargs -P $jobs -L 1 sh -c 'timeout '$limit' sby -f -d '$work'/events_$0 $1 $2 > '$work'/events_$0.out 2>&1 || { echo "run_proof_full: $0 did not pass"; exit 255; }'
-timeout $limit sby -f -d $work/events_index $work/assoc_equiv_events.sby index
+xargs -P $jobs -L 1 sh -c 'timeout '$limit' sby -f -d '$work'/$0 $1 $2 > '$work'/$0.out 2>&1 || { echo "run_proof_full: $0 did not pass"; exit 255; }' < $runs
 
 echo "run_proof_full: every proof passed at $tracks tracks"
