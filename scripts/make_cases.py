@@ -549,10 +549,73 @@ def case_tracks(tracks):
             case.wait_idle()
             case.read_context_tracks(2)
             case.read_context_tracks(3)
+    # Context 0 comes back with paths at the twelve bins that its tracks hold, so that each track is claimed at
+    # distance 0 and a delay read one bin off leaves its tap to the second pass
+    held = [1, 3, 5, 9, 13, 17, 19, 23, 25, 27, 29, 31]
+    case.occasion(narrow_channel(held, [0.0] * len(held), [0.0] * len(held), seed=34), 0, snr_db=30.0)
+    reclaim_record = case.segment.occasions - 1
+    retire_and_reopen(case)
     case.wait_idle()
     case.read_all_tracks()
+    segment_number = len(case.segments) - 1
+
+    def check(segments):
+        segment = segments[segment_number]
+        record = segment.records[reclaim_record]
+        claims = claims_of(segment.traces[reclaim_record])
+        kinds = {track: kind for track, kind in claims.values()}
+        if record["context"] != 0 or kinds != {track: "claim" for track in range(tracks)}:
+            raise RuntimeError("tracks: context 0 does not claim all its tracks again (%s)" % kinds)
+    case.checks.append(check)
     case.end()
     return case
+
+
+def retire_and_reopen(case):
+    """Context 1, after a context reset, opens tracks 0 to 10 with eleven paths. Its strongest path then misses eight
+    occasions, so its track retires while the other ten stay, and a new path 2 bins from it opens that track again.
+
+    The new path must open track 0, the lowest invalid track, while track 11 is invalid as well, which only a retired
+    track leads to. Both eleven-tap occasions are odd in length, and tap 4 opens track 4 in the first and claims it
+    in the last. A non-bundled occasion of one antenna follows the first right away, so its tap list is ready while
+    the association still waits for the first one's fit, and must wait for it in turn.
+    """
+    delays = [0, 4, 7, 10, 13, 16, 19, 22, 25, 28, 31]
+    powers = [-0.3 * number for number in range(len(delays))]
+    steps = [0.0] * len(delays)
+    full = narrow_channel(delays, powers, steps, seed=71)
+    rest = narrow_channel(delays[1:], powers[1:], steps[1:], seed=71)
+    rest.gains = full.gains[1:].copy()
+    last = narrow_channel(delays[1:] + [2], powers[1:] + [powers[0]], steps, seed=71)
+    last.gains = np.vstack([full.gains[1:], full.gains[:1]])
+
+    case.context_reset(1)
+    case.read(CONTEXT_RESET, 0, READ_POLL)
+    case.occasion(full, 1, snr_db=30.0)
+    first = case.segment.occasions - 1
+    case.occasion(channel.channel_one_path(), 0, bundled=False, antennas=[0])
+    case.wait_idle()
+    case.read_context_tracks(1)
+    for _ in range(8):
+        case.occasion(rest, 1, snr_db=30.0)
+    case.occasion(last, 1, snr_db=30.0)
+    final = case.segment.occasions - 1
+    case.wait_idle()
+    case.read_context_tracks(1)
+    segment_number = len(case.segments) - 1
+
+    def check(segments):
+        segment = segments[segment_number]
+        opened = claims_of(segment.traces[first])
+        reopened = claims_of(segment.traces[final])
+        if len(opened) != 11 or any(opened[tap] != (tap, "open") for tap in range(11)):
+            raise RuntimeError("tracks: the first occasion of context 1 gives %s, not eleven opens" % opened)
+        taps = segment.records[final]["taps"]
+        if len(taps) != 11 or reopened.get(taps.index(2)) != (0, "open") or reopened.get(4) != (4, "claim"):
+            raise RuntimeError("tracks: the last occasion of context 1 gives %s for taps %s" % (reopened, taps))
+        if any(track == 11 for track, _ in reopened.values()):
+            raise RuntimeError("tracks: the last occasion of context 1 takes track 11")
+    case.checks.append(check)
 
 
 def case_settings(tracks, revision="A"):
