@@ -644,6 +644,7 @@ def case_settings(tracks, revision="A"):
     if revision == "B":
         narrow_gate(case)
         narrow_write_streaming(case)
+        narrow_present_track(case)
         for round_number in range(SWITCH_ROUNDS):
             narrow_switch_round(case, round_number)
         case.choices(SWITCH_ROUNDS * CONTEXTS, 2)
@@ -744,6 +745,36 @@ def narrow_write_streaming(case):
             if kinds.get(6) != kind:
                 raise RuntimeError("write while streaming, enable %s: the model gives %s for the tap at bin 6, the "
                                    "specification %s" % (name, kinds.get(6), kind))
+    case.checks.append(check)
+
+
+def narrow_present_track(case):
+    """With the enable set, a track that was present in the latest occasion keeps the programmed gate.
+
+    Context 0 opens all twelve tracks from a context reset, the weakest path at bin 26 taking track 11. In the next
+    occasion that path moves by 2 bins, the programmed gate, and must claim track 11 again, while the others stay.
+    """
+    others = list(range(0, 22, 2))
+    powers = [0.0] * len(others) + [-2.0]
+    steps = [0.0] * len(powers)
+    opened = narrow_channel(others + [26], powers, steps, seed=57)
+    moved = narrow_channel(others + [28], powers, steps, seed=57)
+    case.write(ASSOC_CTRL, NARROW | GATE_RESET)
+    case.context_reset(0)
+    case.read(CONTEXT_RESET, 0, READ_POLL)
+    case.occasion(opened, 0, snr_db=30.0)
+    case.occasion(moved, 0, snr_db=30.0)
+    record = case.segment.occasions - 1
+    case.wait_idle()
+    case.read_context_tracks(0)
+    segment_number = len(case.segments) - 1
+
+    def check(segments):
+        segment = segments[segment_number]
+        taps = segment.records[record]["taps"]
+        claims = claims_of(segment.traces[record])
+        if len(taps) != 12 or 28 not in taps or claims.get(taps.index(28)) != (11, "claim"):
+            raise RuntimeError("narrow gate, present track: the model gives %s for taps %s" % (claims, taps))
     case.checks.append(check)
 
 
