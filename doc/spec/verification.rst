@@ -177,7 +177,8 @@ Runs
        bins, and context 1 one occasion of two clipped paths, all described below. Eight bundled occasions of context 2
        on the dense channel take every track and fill the fit's window, then the whole profile moves by one bin (beyond
        the gate) for four more, which wraps the context's ring of eight slots. Context 3 runs eight times on another
-       dense channel between them, so that its tracks fill every presence bit.
+       dense channel between them, so that its tracks fill every presence bit. Context 0 then returns with paths at the
+       twelve bins that its tracks hold, and context 1 retires a track and opens it again, both described below.
      -
      - 7, 13
    * - settings
@@ -249,7 +250,17 @@ The tracks run also holds occasions that reach values which ordinary channels ne
   order, and with it the order in which the fresh context opens its tracks, therefore rests on bit 33 of a sum that
   has passed through the upper snapshot positions, and the track window shows it.
 
-The script checks the power bounds and the sign and size of the correlation, and stops if a model change moves them.
+- Context 0 returns with one path at each of the twelve bins that its tracks hold, so that every track is claimed at
+  distance 0 under the gate of 0. A delay that reads one bin off sends its tap to the second pass.
+- Context 1, after a context reset, opens tracks 0 to 10 with eleven paths. Its strongest path then misses eight
+  occasions, so track 0 retires while tracks 1 to 10 stay, and a new path 2 bins away opens track 0 again while track
+  11 is invalid too. Both eleven-tap occasions are odd in length, and tap 4 opens track 4 in the first and claims it
+  in the last. The tracks of context 1 are read back after the first occasion and after the last.
+- A non-bundled occasion of one antenna follows the first occasion of context 1 at once. Its tap list is ready while
+  the association still waits for the fit of that occasion, so the detector must hold it until the list is released.
+
+The script checks the power bounds, the sign and size of the correlation, and the claims and opens of these
+occasions, and stops if a model change moves them.
 
 Reconstruction error
 ~~~~~~~~~~~~~~~~~~~~
@@ -264,6 +275,12 @@ Surviving mutants
 The mutants check (``signoff run signoff/chest.toml --only mutants``, with its default draw and with ``--seed 2``)
 leaves the survivors below. A survivor is answered with a test wherever stimulus at the ports can make it change an
 output. For these we found none, and the check's proof does not finish on a design of this size.
+
+We also drew mutants in the association unit alone, with every other unit under ``[[mutants.keep]]`` in a scratch copy
+of the revision B configuration. Its survivors that the ports can show are now caught by the last occasions of the
+tracks run and by the present-track occasions of the revision B settings run. The association entries below are the
+rest of that draw. The register core entry on ``track_read_valid`` survived an earlier draw of that kind in which
+the register unit was not kept. Its reason rests on the RTL and was not simulated.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +316,25 @@ output. For these we found none, and the check's proof does not finish on a desi
    * - Intake, ``record_start`` stuck at 1 for a record's region context
      - The region context comes from a register loaded at admission, and the next occasion is admitted only after the
        one in progress has ended. Every later update of the record therefore loads the value it was started with.
+   * - Association, bit 1 of the tap index stuck at 0 in the track of a non-bundled fit list entry
+     - The fitter uses the track of an entry only as the track store address, and writes the track store only for
+       a bundled occasion. The track of a non-bundled entry reaches no register and no output.
+   * - Association, ``~bundled_q`` stuck at 1 in ``append``
+     - The change adds a fit list entry in the second pass for a tap of a bundled occasion that ended with no
+       track. No tap ends so. A tap list holds at most ``TRACKS`` taps, so fewer than ``TRACKS`` tracks are taken
+       when a tap comes up. A tap that claims nothing and opens nothing in the loop found no invalid track free,
+       so every track still free in the second pass is valid and the tap replaces one.
+   * - Association, the working copy of the valid bits loaded in every cycle (``start`` stuck at 1)
+     - The copy is read only from the claim loop to the write-back. Until the release the tap list, and with it
+       the occasion record that selects the bank, stay as they were at the start. The bank is written only at the
+       write-back, and a reset of its context waits until the occasion's fit has ended, so every load brings the
+       value of the start cycle.
+   * - Register core, ``track_read_valid`` without reset
+     - A track window read in flight at a core reset, or the flop starting at 1 at power-up, is finished after the
+       reset. The request level is 0 in the first cycle after the reset, so that read ends without a completion, and
+       a request waiting behind it is performed up to four clk_core cycles later, with the same data. Its
+       acknowledge can move by one clk_reg cycle. The bench checks an acknowledge only against its 200-cycle
+       limit, so no run shows this.
    * - Register core, ``request_dropped`` never set
      - It matters only when the request falls during a track window read and rises again before the read ends. The
        request falls only through a register reset, which lasts at least 24 clk_core cycles, while the read ends
@@ -325,10 +361,12 @@ Revision B and the claim trace
 With the define ``CHEST_REVB`` the bench runs on the revision B copy of the RTL and takes its case files from
 ``tests/cases/revb/`` where they exist (``make ci-function-revb``, through ``signoff/chest_revb.toml``). The registers
 run reads ASSOC_CTRL[4] back. The settings run claims a track that missed the latest occasion within the programmed
-gate with the bit clear and within one bin with it set, writes the bit between two occasions and while the next
-occasion streams in, and writes it eight times inside an association, where every output must be one of the outcomes
-that the monotone rule of the interface allows and at least two must be mixed. Three deliberate faults in the patch
-(every track narrowed, a gate of 0 bins, the enable loaded from bit 3) are listed as faults and must be caught.
+gate with the bit clear and within one bin with it set, and writes the bit between two occasions and while the next
+occasion streams in. With the bit set, track 11 of a full context, present in the latest occasion, must still claim
+a path that moves by the programmed gate of 2 bins. The run then writes the bit eight times inside an association,
+where every output must be one of the outcomes that the monotone rule of the interface allows and at least two must
+be mixed. Three deliberate faults in the patch (every track narrowed, a gate of 0 bins, the enable loaded from bit
+3) are listed as faults and must be caught.
 
 Built with ``CHEST_CLAIM_TRACE``, the bench also records the association claim trace and compares it with the
 model's, cycle for cycle (``make ci-claim-trace``, ``tb/claim_trace.py``). It runs the sustained workload and the other
