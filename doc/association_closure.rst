@@ -149,7 +149,7 @@ outputs and the same claim, open and replace events, and the registers that the 
 A single induction over both forms did not finish at 12 tracks, so the proof is made of three lemmas.
 
 - The order registers of the restructured form agree with the tap and track registers that they were computed from,
-  in every reachable state. This is proved on the restructured form alone, by induction.
+  in every reachable state. This is proved on the restructured form alone, by induction, one track a run.
 - Where both forms agree in state and the order registers agree, both forms take the same claim, open and replace
   events in that cycle. This is proved with every register left free, so it covers every state. The claim vector is
   checked one bit a run.
@@ -166,18 +166,21 @@ and restructured" gives the argument in full and the run times.
    * - Lemma
      - Result at 12 tracks
      - Run time
-   * - order registers
-     - proved, induction of depth 2
-     - 208 s
+   * - order registers, one run a track
+     - proved, 12 inductions of depth 2
+     - 1 to 8 s each
    * - claim events, each claim bit, ``claim_hit``, open, replace and select index
      - proved, 17 runs
-     - 1 to 21 s each
+     - 2 to 23 s each
    * - state and outputs
      - proved, induction of depth 1
-     - 11 s
+     - 12 s
 
-The proof covers revision A. The revision B patch changes the restructured form's gate term, and the plain form has
-no revision B counterpart, so revision B's association is not proved against it.
+``make proof`` takes 1 min 38 s on three cores. The same lemmas pass at 4 and 8 tracks. At 20 tracks, the top of
+the accepted range, the order registers and the claim events pass, but the state lemma did not finish within its
+30 minutes, so the proof is complete at 4, 8 and 12 tracks only. The proof covers revision A. The revision B patch
+changes the restructured form's gate term, and the plain form has no revision B counterpart, so revision B's
+association is not proved against it.
 
 Routed slack
 ------------

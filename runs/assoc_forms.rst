@@ -103,6 +103,8 @@ claim vector takes about 15 s, so the proof that closed splits the work as follo
      - On the restructured form alone, from reset under any inputs, by induction of depth 2: in the claim loop each
        gate flag and order bit equals the comparison of the current tap's distances, and in the second pass of a
        bundled occasion every gate flag is set and each order bit equals the comparison of the presence counts.
+       Each track's gate flag and its order bits against the tracks above it are a run of their own, and each such
+       part is inductive alone.
    * - claim events
      - ``assoc_equiv_events.sby``
      - With every register of both forms left free, so for every state: where both forms agree in state and the
@@ -122,8 +124,10 @@ that cycle then meets every assumption of the third lemma, which proves the stat
 cycle. Equal outputs and equal events follow in every cycle.
 
 ``make proof`` runs the three lemmas at the package's ``TRACKS`` (``formal/run_proof_full.sh``, three runs at a time,
-each under a time-out of 30 minutes). The figures at 12 tracks are from that command, those at 4 and 8 from
-``formal/run_proof_full.sh 4`` and ``8``, all on the RTL of commit 11d1e27. The largest process took 69 MB.
+each under a time-out of 30 minutes). The order registers in one run took 208 s at 12 tracks and had not finished
+after 15 minutes at 20, so they too are split, one track a run. The figures at 12 tracks are from that command, and
+the others from ``formal/run_proof_full.sh N``, on the RTL of commit 11d1e27 (the association unit and both forms are
+as at commit 8a89289). The largest process took 69 MB at 12 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -132,22 +136,30 @@ each under a time-out of 30 minutes). The figures at 12 tracks are from that com
      - Order registers
      - Claim events
      - State and outputs
-     - Whole run
+     - Whole run, three at a time
    * - 4
      - proved
      - proved
      - proved
-     - 8 s
+     - 7 s (two at a time)
    * - 8
      - proved
      - proved
      - proved
-     - 39 s
+     - 34 s (two at a time)
    * - 12
-     - proved, 208 s
-     - proved, 17 runs of 1 to 21 s
-     - proved, 11 s
-     - 4 min 54 s
+     - proved, 12 runs of 1 to 8 s
+     - proved, 17 runs of 2 to 23 s
+     - proved, 12 s
+     - 1 min 38 s
+   * - 20
+     - proved, 20 runs of 1 to 25 s
+     - proved, 24 runs of 4 to 149 s
+     - not finished, the induction step stopped at the 30 minute time-out
+     - 39 min 5 s, fail
+
+At 20 tracks the state lemma's base case passed and its induction step did not finish, so the proof at 20 is not
+complete and the run fails. The state lemma took 12 s at 12 tracks, and we did not try to split it further.
 
 Each lemma was seen to fail on a mutant of ``rtl/chest_assoc.sv`` at 12 tracks. The two inductions fail their
 induction step, and their bounded tasks give the counterexample.
@@ -183,3 +195,4 @@ What the proof leaves out:
 - Tap counts above ``TRACKS``, which the detector never sends.
 - The bank's clock gates, which both forms share and which the proof models as write enables.
 - Revision B. Its patch changes the restructured form's gate term, and the plain form has no revision B counterpart.
+- Settings of ``TRACKS`` other than 4, 8 and 12. At 20 the state lemma did not finish, and 16 was not run.
