@@ -179,43 +179,18 @@ association, so that the model applies the new value from the tap that reads it 
 tracks at distances 0 to 3 under gates 0 to 3, with the enable set and clear, and inverts it before each tap of one
 association in turn.
 
-The equivalence of the two forms is proved in ``formal/``. A miter drives both forms with the same unconstrained inputs
-from reset (functional mode, tap counts up to ``TRACKS``) and asserts equal outputs, equal claim, open and replace
-events, and the invariants that make the property inductive. Two proofs make it up:
+The equivalence of the two forms is proved in ``formal/`` at the design's 12 tracks (``make proof``, which runs
+``formal/run_proof_full.sh``). A single induction over both forms did not finish at 12 tracks, so the proof is made of
+three lemmas.
 
-* ``assoc_minimum.sby`` proves that the masked-minimum tree picks the same track as a pairwise select on the same keys.
-* ``assoc_equiv.sby`` (task ``prove``) proves by induction that the one-hot form equals the plain form with its tree
-  replaced by that pairwise select. Task ``bounded`` checks the two forms from reset to a fixed depth.
+* The restructured form's registered gate flags and pairwise order bits equal what they were computed from, the tap
+  and track registers. This is an induction on that form alone, one run per track.
+* In every state in which both forms agree and the first lemma holds, their claim, open and replace events and the
+  selected index are equal. Each claim bit is its own run.
+* From reset, both forms agree in state and outputs, assuming the first lemma in the current cycle and the second in
+  the cycle before, so the argument is not circular.
 
 The proof models the bank's clock gates as write enables (``formal/assoc_bank_enable.sv``), which both forms share.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Proof
-     - ``TRACKS``
-     - Result
-     - Run time
-   * - tree against pairwise select
-     - 12 and 16
-     - proved
-     - 1 s and 4 s
-   * - induction, task ``prove``
-     - 4
-     - proved
-     - 5 s
-   * - induction, task ``prove``
-     - 8
-     - proved
-     - 293 s
-   * - induction, task ``prove``
-     - 12 and 16
-     - not finished after 25 and 20 minutes
-     -
-   * - bounded, task ``bounded``, from reset
-     - 12
-     - no difference in cycles 0 to 22
-     - 23 minutes
-
-The induction is complete at 4 and 8 tracks, and the unit is written for any ``TRACKS``. At 12 tracks the bounded check
-covers every association of up to 9 taps that starts right after reset.
+It covers functional mode and tap counts up to ``TRACKS``. Revision B is not in it, because the plain form has no
+revision B twin. Run times and the results at 4, 8 and 20 tracks are in :doc:`../association_closure`. The earlier
+single induction (``assoc_equiv.sby``, ``formal/run_proof.sh``) still passes at 4 and 8 tracks.
