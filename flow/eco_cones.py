@@ -607,8 +607,8 @@ def main():
         print(f"eco_cones: {name} reaches no output")
     added = sorted(n for n in new_registers if n not in old_registers and n not in alias and new_registers[n] in live)
     removed = sorted(set(old_registers) - set(new_registers) - set(alias.values()))
-    changed = sorted(name for name in set(new_registers) - set(added)
-                     if new_registers[name] in live and new_sim.next_state(new_registers[name]) != old_sim.next_state(partner(name)))
+    changed = sorted(name for name in set(new_registers) - set(added) if new_registers[name] in live
+                     and new_sim.next_state(new_registers[name]) != old_sim.next_state(partner(name)))
     # A register that reads an added one has changed, however rarely the random vectors reach that path
     tainted = fanout(new, [new_registers[n] for n in added])
     changed = sorted(set(changed) | {n for n in set(new_registers) - set(added) if new_registers[n] in live

@@ -283,7 +283,7 @@ dict for {name inst} $added_cells {
   $inst setPlacementStatus PLACED
 }
 
-set fill_window [expr {round(3.0 * $dbu)}]
+set fill_window [expr {round(2.0 * $dbu)}]
 set fill_by_row {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
@@ -334,22 +334,18 @@ global_connect
 # ROUTING
 # Only the touched nets are routed again. Every other signal net is held as a special net, its wiring copied to
 # special wires, so the router keeps it as it is and routes around it; the whole design would need about 40 GB.
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Where the router cannot clear a violation against a held net, that net is released and routed too, and the
+# round starts again.
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 set path_itr [odb::new_dbWirePathItr]
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+
+proc hold {net} {
+  global path path_shape path_itr
   $net clearGuides
   $net setSpecial
-  lappend held $net
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
+  if {$wire eq "NULL"} return
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbWirePathItr_begin $path_itr $wire
   while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
@@ -366,15 +362,52 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::report "eco_revb: [dict size $touched] nets to route, [llength $held] held"
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1
-
-foreach net $held {
+proc release {net} {
   $net destroySWires
   $net clearSpecial
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  hold $net
+  dict set held [$net getName] $net
+}
+utl::report "eco_revb: [dict size $touched] nets to route, [dict size $held] held"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set drc_report $::env(REPORTS_DIR)/eco_revb_route_drc.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+
+  set violations 0
+  set blocking {}
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} { incr violations }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[dict exists $held $name]} { dict set blocking $name [dict get $held $name] }
+    }
+  }
+  close $report
+  utl::report "eco_revb: routing round $round, $violations violations, [dict size $blocking] held nets among them"
+  if {!$violations || ![dict size $blocking]} break
+  dict for {name net} $blocking {
+    release $net
+    dict unset held $name
+    touch $net
+  }
+}
+
+dict for {name net} $held {
+  release $net
 }
 set unrouted {}
 dict for {name net} $touched {
