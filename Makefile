@@ -2,7 +2,7 @@
 SIGNOFF := signoff run signoff/chest.toml
 PYTHON ?= python3
 
-.PHONY: all bench cases units proof paths ci ci-function ci-function-revb ci-claim-trace ci-units ci-flow ci-early signoff \
+.PHONY: all bench cases units proof paths signoff-a signoff-b ci ci-function ci-function-revb ci-claim-trace ci-units ci-flow ci-early signoff \
   signoff-run signoff-own signoff-sources pin-order $(OWN_CHECKS) clean
 
 all: bench
@@ -84,15 +84,23 @@ ci-early:
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci-early
 
 # SIGN-OFF
-# Revision A to GDS, then the sign-off command and the project's own checks on the routed database. Hours long,
-# so it stays out of CI. SIGNOFF_ARGS can add --record.
-FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+# Revision A to GDS with its hold ECO, then the sign-off command and the project's own checks on the closed
+# database, then the same for revision B on top of it. Hours long, so it stays out of CI. SIGNOFF_ARGS can add
+# --record.
+FINAL_DB = $(CLOSURE_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/chest
 OWN_CHECKS = own-floorplan own-pins own-vt own-targets own-scan own-reset
 
-signoff: flow-finish
+signoff: signoff-a signoff-b
+
+signoff-a: flow-finish
+	$(MAKE) --no-print-directory flow-hold-eco
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-own
+
+signoff-b:
+	$(MAKE) --no-print-directory revb
+	$(MAKE) --no-print-directory revb-signoff
 
 signoff-run:
 	$(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
@@ -123,7 +131,7 @@ own-vt:
 	openroad -python -exit -no_init scripts/check_vt.py $(FINAL_DB)
 
 own-targets:
-	$(PYTHON) scripts/check_targets.py $(FINAL_DB) --spef $(FLOW_RESULTS)/6_final.spef
+	$(PYTHON) scripts/check_targets.py $(FINAL_DB) --spef $(CLOSURE_RESULTS)/6_final.spef
 
 own-scan:
 	$(PYTHON) scripts/scan_shift.py --odb $(FINAL_DB)

@@ -32,7 +32,7 @@ revb-units: revb-rtl
 # whose next state changed and writes their new logic, cut at nets that revision A's routed database already has,
 # and flow/eco_revb.tcl patches, places and routes it on that database as the flow variant eco, so revision A's
 # results stay as they are. Detailed routing repeats exactly only at one thread count, NUM_CORES.
-REVB_START ?= $(FLOW_RESULTS)/6_final.odb
+REVB_START ?= $(CLOSURE_RESULTS)/6_final.odb
 REVB_FLOW = $(abspath build/revb/flow)
 REVB_SYNTH = $(REVB_FLOW)/results/asap7/chest/base/1_2_yosys.v
 REVB_RESULTS = $(REVB_FLOW)/results/asap7/chest/eco

@@ -72,3 +72,23 @@ flow-picture:
 FLOW_CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
 flow-clock:
 	CHEST_DB=$(abspath $(FLOW_CLOCK_DB)) $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report
+
+# HOLD ECO
+# The last hold misses of the routed database, listed by scripts/hold_endpoints.py from a whole sign-off run, each get
+# a delay cell on the routed database (flow/eco_hold.tcl), written as the flow variant closure. Its final report and
+# GDS come from the flow's own steps.
+HOLD_LIST = flow/hold_endpoints.txt
+HOLD_CELL = HB1xp67_ASAP7_75t_R
+CLOSURE_RESULTS := $(FLOW_WORK)/results/asap7/chest/closure
+
+.PHONY: flow-hold-eco flow-hold-list
+
+flow-hold-eco:
+	CHEST_HOLD_START=$(FLOW_RESULTS)/6_final.odb CHEST_HOLD_LIST=$(abspath $(HOLD_LIST)) CHEST_HOLD_CELL=$(HOLD_CELL) \
+	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=eco_hold
+	$(ORFS) FLOW_VARIANT=closure do-6_report do-gds
+
+# The list again from a whole sign-off run, for HOLD_SOURCE's database
+HOLD_SOURCE ?= the routed database
+flow-hold-list:
+	$(PYTHON) scripts/hold_endpoints.py build/signoff/chest $(HOLD_LIST) --source '$(HOLD_SOURCE)'

@@ -113,7 +113,7 @@ fails = "bench"
 # another run of it, such as one on an older start database (-D revb_flow=... -D revb_start=...).
 [vars]
 revb_flow = "build/revb/flow"
-revb_start = "build/flow/results/asap7/chest/base/6_final.odb"
+revb_start = "build/flow/results/asap7/chest/closure/6_final.odb"
 
 [files]
 synth = "$revb_flow/results/asap7/chest/base/1_2_yosys.v"
