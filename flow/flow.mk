@@ -76,9 +76,10 @@ flow-clock:
 # HOLD ECO
 # The last hold misses of the routed database, listed by scripts/hold_endpoints.py from a whole sign-off run, each get
 # a delay cell on the routed database (flow/eco_hold.tcl), written as the flow variant closure. Its final report and
-# GDS come from the flow's own steps.
+# GDS come from the flow's own steps. The cell is a BUFx2, about 15 ps at FF, because the router crashed writing pin
+# access points for HB1xp67, a master that the routed block did not yet use.
 HOLD_LIST = flow/hold_endpoints.txt
-HOLD_CELL = HB1xp67_ASAP7_75t_R
+HOLD_CELL = BUFx2_ASAP7_75t_L
 CLOSURE_RESULTS := $(FLOW_WORK)/results/asap7/chest/closure
 
 .PHONY: flow-hold-eco flow-hold-list
