@@ -430,7 +430,7 @@ def clock_nets(netlist):
 # A changed register's new next state is sought as a small function of nets that the database already has: its old
 # next state, registers of its support and the nets of its old cone. Random vectors choose the nets, and every
 # assignment of the cone's free variables then decides the function exactly, or rejects the choice.
-MAX_DIVISORS = 14
+MAX_DIVISORS = 18
 MAX_SUPPORT = 24
 
 
@@ -770,7 +770,7 @@ def main():
         target = vector(new_sim.value(target_bit))
         columns = [vector((new_sim if kind == "new" else old_sim).value(bit)) for kind, bit in divisors]
         exact_new = exact_old = None
-        for attempt in range(6):
+        for attempt in range(10):
             chosen = []
             remaining = conflicts([], target)
             while remaining and len(chosen) < MAX_DIVISORS:

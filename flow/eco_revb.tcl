@@ -283,7 +283,7 @@ dict for {name inst} $added_cells {
   $inst setPlacementStatus PLACED
 }
 
-set fill_window [expr {round(2.0 * $dbu)}]
+# Cells outside the region go among the densely packed register unit, so they get a wider clearing.
 set fill_by_row {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
@@ -293,8 +293,15 @@ foreach inst [$block getInsts] {
 set fill_removed 0
 dict for {name target} $targets {
   lassign $target x y
+  if {[string match "u_assoc/*" $name]} {
+    set fill_window [expr {round(2.0 * $dbu)}]
+    set rows 2
+  } else {
+    set fill_window [expr {round(5.0 * $dbu)}]
+    set rows 4
+  }
   set target_row [expr {int($y) / $row}]
-  for {set r [expr {$target_row - 2}]} {$r <= $target_row + 2} {incr r} {
+  for {set r [expr {$target_row - $rows}]} {$r <= $target_row + $rows} {incr r} {
     if {![dict exists $fill_by_row $r]} continue
     set kept {}
     foreach entry [dict get $fill_by_row $r] {
@@ -331,11 +338,16 @@ utl::report [format "eco_revb: %d new cells legalized, at most %.2f um from thei
   [dict size $added_cells] [expr {$moved / double($dbu)}] $fill_removed]
 global_connect
 
+# The placed patch, for checks of the netlist before routing
+if {[info exists ::env(CHEST_ECO_PLACED)]} {
+  write_db $::env(CHEST_ECO_PLACED)
+}
+
 # ROUTING
 # Only the touched nets are routed again. Every other signal net is held as a special net, its wiring copied to
 # special wires, so the router keeps it as it is and routes around it; the whole design would need about 40 GB.
 # Where the router cannot clear a violation against a held net, that net is released and routed too, and the
-# round starts again.
+# round starts again. The router stops before its stubborn-tile passes, whose windows took over 14 GB here.
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 set path_itr [odb::new_dbWirePathItr]
@@ -385,7 +397,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1
 
   set violations 0
   set blocking {}

@@ -109,16 +109,17 @@ build = "make revb-rtl"
 fails = "bench"
 
 # LAYOUT
-# The revision B database comes from eco/revb.mk on revision A's routed database. revb_flow and revb_start name
-# another run of it, such as one on an older start database (-D revb_flow=... -D revb_start=...).
+# The revision B database comes from eco/revb.mk on revision A's routed database. revb_flow, revb_layout and
+# revb_start name another run of it, such as one on another start database.
 [vars]
 revb_flow = "build/revb/flow"
+revb_layout = "build/revb/flow/results/asap7/chest/eco"
 revb_start = "build/flow/results/asap7/chest/closure/6_final.odb"
 
 [files]
 synth = "$revb_flow/results/asap7/chest/base/1_2_yosys.v"
-odb = "$revb_flow/results/asap7/chest/eco/6_final.odb"
-gds = "$revb_flow/results/asap7/chest/eco/6_final.gds"
+odb = "$revb_layout/6_final.odb"
+gds = "$revb_layout/6_final.gds"
 
 # FROZEN FROM REVISION A
 # Every start cell keeps its place, including those outside the association region, and the grid's own layers
@@ -127,8 +128,10 @@ gds = "$revb_flow/results/asap7/chest/eco/6_final.gds"
 start = "$revb_start"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_regs/u_core.cfg_narrow_missed*"]
-reason = "u_regs/u_core.cfg_narrow_missed is the one new flop, the narrow gate enable, a new sink on its clock gate's leaf"
+except = ["u_regs/u_core.cfg_narrow_missed*", "u_assoc._09686_", "u_assoc._09688_", "u_assoc._09690_",
+  "u_assoc._09696_", "u_assoc._09708_", "u_assoc._09715_", "u_assoc._09716_", "u_assoc._09717_", "u_assoc._09718_",
+  "u_assoc._09719_", "u_assoc._09720_"]
+reason = "u_regs/u_core.cfg_narrow_missed is the one new flop, the narrow gate enable, a new sink on its clock gate's leaf; the u_assoc gates are the old gate-flag logic that the ECO swept once nothing read it (eco_revb_cells.txt of the run lists them)"
 
 # ECO SIZE
 # The requirements allow 250 cells added or moved.
