@@ -112,8 +112,14 @@ on the placed patch before routing (``CHEST_ECO_PLACED``), final start::
 
 Equivalence with revision B's synthesized netlist holds in function mode. Frozen kept outline, pins, pin order,
 clock tree (with the new flop excepted), and layers V7 to M9; the placement item failed only on the eleven swept
-gates, which ``[frozen] except`` now lists. Cleared fill is not counted. The goals that need bench or placement
-figures were not run in that selection.
+gates. Cleared fill is not counted. With the gates listed under ``[frozen] except``, ``--only frozen,equiv`` on the
+same placed patch gave::
+
+    PASS  equiv        6 of 6 items passed, 97 s
+    PASS  frozen       10 of 10 items passed, 153 s
+            note: placement: frozen.except allows 11 changes
+
+The goals that need bench or placement figures were not run in that selection; ``eco_cells`` read 151 against 250.
 
 ``scripts/check_revb_flop.py`` on revision A's database fails, as it must::
 
