@@ -131,8 +131,10 @@ Open
 - The final route (``make revb-route`` at 3 threads) reached the end of router iteration 6 with 53 violations, 29 of
   them shorts, nearly all between a new net and a held net in the association region, such as
   ``u_assoc/_04650_`` and ``u_assoc/eco_revb_net_98``. OpenROAD then stopped with signal 11 before the stage's
-  report of the round, so the release of those held nets and the second round never ran. The cause is not known yet;
-  the 20-net trial, which ran the router to its end, did not crash.
+  report of the round, so the release of those held nets and the second round never ran. The 20-net trial, which
+  added no cell, did not crash. The hold ECO on revision A met the same crash when the router wrote access points of
+  a master that the block did not hold before, and the patch maps to LVT cells such as ``AO32x1_ASAP7_75t_L`` that
+  may be new to it; mapping the patch only to masters already in the start database is the next thing to try.
 - So the routed revision B database, its final report, GDS and the checks on it (placement, routing, timing,
   electrical, drc, lvs, ir) were not reached, and ``make revb`` does not yet complete.
 - Slack before is revision A's sign-off on the old start database: setup +16.5 ps at SS and hold -1.6 ps at FF
