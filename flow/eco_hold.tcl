@@ -11,6 +11,10 @@ set group [$block findGroup assoc_group]
 set fence [lindex [[$block findRegion assoc_region] getBoundaries] 0]
 set delay_master [[ord::get_db] findMaster $::env(CHEST_HOLD_CELL)]
 
+# Global routing follows the edits from here, so that only the nets that they touch get new guides.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
 # Database names escape the brackets of a register's name, and the list does not.
 proc find_inst {name} {
   global block
@@ -114,85 +118,54 @@ utl::report [format "eco_hold: delay cells legalized at most %.2f um from their 
 global_connect
 
 # ROUTING
-# Only the touched nets are routed again. Every other signal net is held as a special net, its wiring copied to
-# special wires, so the router keeps it and routes around it, since the whole design would need about 40 GB. Where
-# the router cannot clear a violation against a held net, that net is released and routed too, and the round starts
-# again.
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set path_itr [odb::new_dbWirePathItr]
-
-proc hold {net} {
-  global path path_shape path_itr
-  $net clearGuides
-  $net setSpecial
-  set wire [$net getWire]
-  if {$wire eq "NULL"} return
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbWirePathItr_begin $path_itr $wire
-  while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
-    while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
+# The touched nets lose their wires and get new guides, and the router routes them on the routed block. Holding every
+# other net as a special net would save memory, but the router then crashed writing pin access points back.
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-
-proc release {net} {
-  $net destroySWires
-  $net clearSpecial
-}
-
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  hold $net
-  dict set held [$net getName] $net
-}
-utl::report "eco_hold: [dict size $touched] nets to route, [dict size $held] held"
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_hold_congestion.rpt
 set drc_report $::env(REPORTS_DIR)/eco_hold_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-  dict for {name net} $touched {
+
+# The router can stop with DRT-1231 on a pin of an untouched net that it finds no access point for. That net loses
+# its wires and gets new guides too, and the route starts again.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1} message]} break
+  if {$attempt == 4 || ![regexp {DRT-1231} $message]} {
+    error "eco_hold: detailed route stopped: $message"
+  }
+  set log [open $::env(LOG_DIR)/eco_hold.log]
+  set pins {}
+  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+    lappend pins [string map {\\ {}} $pin_name]
+  }
+  close $log
+  global_route -start_incremental
+  foreach pin_name [lsort -unique $pins] {
+    set slash [string last / $pin_name]
+    set inst [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set touched [$net getName] $net
+    utl::report "eco_hold: route attempt $attempt stopped at $pin_name, net [$net getName] is routed again"
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_hold_congestion.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-
-  set violations 0
-  set blocking {}
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" $line]} { incr violations }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[dict exists $held $name]} { dict set blocking $name [dict get $held $name] }
-    }
-  }
-  close $report
-  utl::report "eco_hold: routing round $round, $violations violations, [dict size $blocking] held nets among them"
-  if {!$violations || ![dict size $blocking]} break
-  dict for {name net} $blocking {
-    release $net
-    dict unset held $name
-    dict set touched $name $net
-  }
+  global_route -end_incremental
 }
+
+set violations 0
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} { incr violations }
+}
+close $report
+utl::report "eco_hold: $violations routing violations"
 if {$violations} {
   error "eco_hold: $violations routing violations remain"
-}
-
-dict for {name net} $held {
-  release $net
 }
 dict for {name net} $touched {
   if {[$net getWire] eq "NULL"} {

@@ -11,6 +11,10 @@ set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Global routing follows the edits from here, so that only the nets that they touch get new guides.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 source $::env(CHEST_ECO_PATCH)
 
 # PATCH NETS
@@ -344,82 +348,26 @@ if {[info exists ::env(CHEST_ECO_PLACED)]} {
 }
 
 # ROUTING
-# Only the touched nets are routed again. Every other signal net is held as a special net, its wiring copied to
-# special wires, so the router keeps it as it is and routes around it; the whole design would need about 40 GB.
-# Where the router cannot clear a violation against a held net, that net is released and routed too, and the
-# round starts again. The router stops before its stubborn-tile passes, whose windows took over 14 GB here.
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set path_itr [odb::new_dbWirePathItr]
-
-proc hold {net} {
-  global path path_shape path_itr
-  $net clearGuides
-  $net setSpecial
-  set wire [$net getWire]
-  if {$wire eq "NULL"} return
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbWirePathItr_begin $path_itr $wire
-  while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
-    while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
+# The touched nets lose their wires and get new guides, and the router routes them on the routed block. Holding every
+# other net as a special net would save memory, but the router then crashed writing pin access points back.
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-
-proc release {net} {
-  $net destroySWires
-  $net clearSpecial
-}
-
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  hold $net
-  dict set held [$net getName] $net
-}
-utl::report "eco_revb: [dict size $touched] nets to route, [dict size $held] held"
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
 set drc_report $::env(REPORTS_DIR)/eco_revb_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
 
-  set violations 0
-  set blocking {}
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" $line]} { incr violations }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[dict exists $held $name]} { dict set blocking $name [dict get $held $name] }
-    }
-  }
-  close $report
-  utl::report "eco_revb: routing round $round, $violations violations, [dict size $blocking] held nets among them"
-  if {!$violations || ![dict size $blocking]} break
-  dict for {name net} $blocking {
-    release $net
-    dict unset held $name
-    touch $net
-  }
+set violations 0
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} { incr violations }
 }
-
-dict for {name net} $held {
-  release $net
+close $report
+utl::report "eco_revb: $violations routing violations"
+if {$violations} {
+  error "eco_revb: $violations routing violations remain"
 }
 set unrouted {}
 dict for {name net} $touched {
