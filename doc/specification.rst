@@ -27,6 +27,7 @@ clock sets gate widths and thresholds and resets contexts. The ports, registers 
    design_review
    integration
    association_closure
+   release
 
 Sizing
 ------

@@ -8,7 +8,7 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $::env(CHEST_WORK)
 foreach vt {RVT LVT SLVT} {
   foreach kind {AO INVBUF OA SEQ SIMPLE} {
-    set lib [glob $lib_dir/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*]
+    set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*]] 0]
     if {[string match *_SEQ_* $lib]} {
       set source [open $lib]
       set text [string map {{when : "(ENA) + (!ENA * SE)";} {}} [read $source]]

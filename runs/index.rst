@@ -84,4 +84,13 @@ macros. The record of each run names its RTL.
      - 0 router markers, 49 DRC markers (M7.W.2)
      - 31,539
 
-Other records: :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.
+   * - :doc:`closure_tracks12`
+     - GDS from a clean checkout, whole sign-off run in both modes; hold ECO not completed
+     - +12.7 (func, sign-off at SS)
+     - 0
+     - -3.5 (func, sign-off at FF, 5 scan inputs)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 31,529
+
+Other records: :doc:`assoc_claim_trace`, :doc:`revb_eco`, :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

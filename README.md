@@ -16,51 +16,57 @@ region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-The block is **not signed off**. Revision A is routed to GDS and has had whole sign-off runs in both modes. The
-latest routed database (`runs/grid_rebuild_tracks12.rst`) meets setup everywhere and IR drop, and passes routing,
-LVS, crossings, equivalence, the gate-level runs, coverage and mutants. Open are hold at FF by 1.6 ps on 4 endpoints,
-slew on two data nets and one clock leaf, 49 DRC markers of the M7 maximum width, the port budgets that the locked
-limits leave out, the rtl check's power-up difference (a `tool:` row) and the cell count. Every open item is listed in
-`signoff/pending` with its figure. Revision B has not been started.
+Release 1.0 hands over revision A as routed by the clean run below. The block is **not signed off**. The whole
+sign-off run on that database passed 27 checks and failed only hold, by 3.5 ps at FF on 5 scan inputs and 2.1 ps at
+TT on one, in both modes. The hold ECO for them (`make flow-hold-eco`) did not complete at release: its first two
+routing schemes failed in the router, and the third had not finished. Revision B's patch (151 cells) passed the
+equivalence and frozen checks when placed, but it is not routed, signed off or handed off. Every open item is in
+`signoff/pending` with its figure.
+
+The figures below come from `make signoff` started from a clean checkout with `build/` empty, at commit 4b29996
+(flow), RTL 95df7d2, in 2 h 30 min to the verdict (`runs/closure_tracks12.rst`).
 
 RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
 1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
 
 ## Targets and measured results
 
-Figures of the routed database come from the whole sign-off run of `runs/grid_rebuild_tracks12.rst` (RTL 95df7d2,
-flow and configuration of commit 99f88ef), unless another run is named.
-
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sustained rate, worst cycles per occasion | 4,352 | 4,288 | 95df7d2, bench `+test=workload` |
-| Latency, last input to last output | 5,120 at 12 tracks | 3,851 | 95df7d2, bench `+test=latency` |
-| Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 95df7d2, bench `+test=same_context` |
+| Sustained rate, worst cycles per occasion | 4,352 | 4,288 | 4b29996, sign-off bench `+test=workload` |
+| Latency, last input to last output | 5,120 at 12 tracks | 3,851 | 4b29996, sign-off bench `+test=latency` |
+| Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 4b29996, sign-off bench `+test=same_context` |
 | Tracks per context | 12 to 20 | 12 | 95df7d2 |
-| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +16.5 ps in func, +608 ps in shift | sign-off run |
-| Hold at FF | slack >= 0 | -1.6 ps on 4 endpoints in both modes (open) | sign-off run |
-| Port registers within 5% of the period of their mean arrival | 50.9 ps | 20.2 ps at SS, 23.1 ps at FF | `scripts/check_targets.py` on `6_final.odb`; the sign-off clocks check passes skew |
-| Clock slew at the sinks | 60 ps at TT | 74.2 ps on 11 pins (open) | sign-off run |
-| Slew on data nets | 320 ps at SS | 337 ps on 31 pins of two nets (open) | sign-off run |
-| Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | `flow/config.mk`, frozen |
-| Starting utilization | 56% | 56.0% at the floorplan; 62.5% routed | `runs/clock_tree_tracks12.rst`; sign-off run |
-| SLVT share of cells | at most 25% | 11.1% | `scripts/check_targets.py` on `6_final.odb` |
-| Flops and clock cells LVT | floorplan rule | met but for 365 dummy loads of the tree (open) | `scripts/check_vt.py` on `6_final.odb` |
-| Pin sides and order | estimates west, output east, the rest south | met, order as frozen | `scripts/check_floorplan.py`, `make own-pins` on `6_final.odb` |
-| Synthesized cells | 100,000 ceiling, 50,000 estimated | 117,070, 108,695 without buffers and ties (open) | sign-off run |
-| Cells as placed | 50,000 estimated | 123,789 (open) | `scripts/check_targets.py` on `6_final.odb` |
-| Scan shift, 16 chains | every chain shifts | 15 x 1,179 to 1,180 flops and 60 flops, all pass | `scripts/scan_shift.py` on `6_final.odb` |
-| Four-state reset | no control output unknown | pass | `scripts/reset_sim.py` on `6_final.odb` |
-| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers, 856 um on M7 | sign-off run |
-| DRC, LVS, antennas | `signoff` | LVS passes; DRC has 49 markers of M7.W.2 (open); the kit has no antenna rules | sign-off run |
-| Static IR drop per rail | 3% | VDD 1.57%, VSS 2.00% | sign-off run |
-| Power in the workload | stated only | 162.9 mW, 126.5 mW of it in the macros (Liberty and 3 mW each) | sign-off run |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | sign-off run |
+| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +12.7 ps in func, +567 ps in shift | 4b29996, clean sign-off run |
+| Hold at FF and TT | slack >= 0 | -3.5 ps at FF on 5 scan inputs, -2.1 ps at TT on 1 (open) | 4b29996, clean sign-off run |
+| Port registers within 5% of the period of their mean arrival | 50.9 ps | 38.7 ps at SS | 4b29996, sign-off clocks check |
+| Clock slew at the sinks | 60 ps at TT | 42.7 ps | 4b29996, sign-off clocks check |
+| Slew on data nets | 320 ps at SS | 270 ps | 4b29996, sign-off electrical check |
+| Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | sign-off goals, frozen |
+| Starting utilization | 56% | 56.0% at the floorplan; 62.5% routed | `runs/clock_tree_tracks12.rst`; 4b29996 sign-off run |
+| SLVT share of cells | at most 25% | 11.1% on the previous routed database | 99f88ef, `scripts/check_vt.py` (not rerun on the clean run's database) |
+| Flops and clock cells LVT | floorplan rule | the tree builder gets only LVT cells since 4b29996 | not measured on the clean run's database |
+| Pin sides and order | estimates west, output east, the rest south | met on the previous routed database | 99f88ef, `make own-pins`, `scripts/check_floorplan.py` |
+| Synthesized cells | about 117,000 planned, ceiling 234,000 (first estimate 50,000) | 115,808, 107,598 without buffers and ties | 4b29996, sign-off size check |
+| Cells as placed | corrected estimate 117,000 | 124,825 (1.07 times; 2.5 times the first estimate) | 4b29996, sign-off placement figures |
+| Scan shift, 16 chains | every chain shifts | pass on the previous routed database | 99f88ef, `scripts/scan_shift.py` |
+| Four-state reset | no control output unknown | pass on the previous routed database | 99f88ef, `scripts/reset_sim.py` |
+| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers, 347 um on M7 | 4b29996, sign-off routing check |
+| DRC, LVS, antennas | `signoff` | DRC 0 markers, LVS pass; the kit has no antenna rules | 4b29996, sign-off run |
+| Static IR drop per rail | 3% | VDD 1.38%, VSS 1.98% | 4b29996, sign-off ir check |
+| Power in the workload | stated only | 162.3 mW | 4b29996, sign-off power check |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | 4b29996, sign-off coverage check |
+| Association forms equal | proved | proved at 12 tracks, three lemmas, 1 min 38 s | `make proof`, `doc/association_closure.rst` |
+| Claim trace against the model | identical, cycle for cycle | identical on the workload, plain and restructured forms | `make ci-claim-trace`, `runs/assoc_claim_trace.rst` |
+
+The own checks (`make signoff-own`) were not run on the clean run's database, because the sign-off run failed
+first and `make signoff` stops there. Revision B has no layout figures yet.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), the unit tests, the flow through global placement with its constraint, macro, supply, floorplan and scan
+The test command is `make ci`. In two groups side by side it runs the sign-off command's function checks (lock,
+design, bench, coverage, mutants) for revision A and (bench, mutants, faults) for revision B, the claim trace
+comparison, the unit tests, the flow through global placement with its constraint, macro, supply, floorplan and scan
 checks, and the sign-off command's early checks on the placed database. It prints `N passed, N failed` last.
 
 | Target | Does |
@@ -71,12 +77,15 @@ checks, and the sign-off command's early checks on the placed database. It print
 | `make flow-synth`, `flow-floorplan`, `flow-place` | flow stages, databases under `build/flow/results/asap7/chest/base/` |
 | `make flow-ci` | flow through global placement with its checks |
 | `make flow-cts`, `flow-route`, `flow-finish` | clock tree, routing, fill, final report and GDS |
-| `make signoff` | revision A to GDS, then `make signoff-run` (the sign-off command, every check) and `make signoff-own` (the project's own checks on the routed database) |
-| `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC of each mode, pin order |
+| `make signoff` | `signoff-a`: revision A to GDS, its hold ECO, `make signoff-run` (the sign-off command, every check) and `make signoff-own` (the project's own checks); then `signoff-b`: the revision B ECO (`make revb`) and its sign-off run |
+| `make revb-rtl`, `revb`, `revb-signoff` | revision B's RTL copy with `eco/chest_revb.patch`, its ECO on revision A's database, its sign-off run |
+| `make paths` | ten worst setup and hold endpoints per mode of a sign-off run and the routed association loop, into `runs/chest_paths.txt` |
+| `make proof` | the association forms' equivalence proof at 12 tracks |
+| `make handoff`, `handoff-revb` | hand-off views of each revision in `build/handoff/revision_a` or `revision_b`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode, pin order (not run on the clean run's database) |
 | `make pin-order` | writes `doc/pin_order.txt` from the routed database; `make own-pins` compares them |
 
-Detailed routing needs about 43 GB of memory and took 56 minutes at 12 threads. Its result repeats at a fixed thread
-count, and the routed figures come from `NUM_CORES` = 12, the default in `flow/flow.mk`. `build/` may be a link to a
-folder elsewhere. Tools needed, all installed on the build machine: the `signoff` command
-(the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, Yosys with its SystemVerilog
-reader, OpenROAD, Verilator 5, Icarus Verilog, SymbiYosys, KLayout and Python 3 with numpy.
+Detailed routing needs about 45 GB of memory at 8 threads (81 minutes) and peaked at 47.8 GB at 12, so the build
+machine needs 48 GiB and some swap. Its result repeats at a fixed thread count, pinned at 8 in `flow/flow.mk`.
+`build/` may be a link to a folder elsewhere. Tools needed, all installed on the build machine: the `signoff`
+command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, Yosys with its
+SystemVerilog reader, OpenROAD, Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout and Python 3 with numpy.
