@@ -71,3 +71,6 @@ dict for {unit loads} $unit_loads {
   $buffer setPlacementStatus PLACED
   utl::report "scan_enable: $unit/scan_enable_buffer drives [llength $loads] loads"
 }
+
+# SUPPLIES OF THE NEW BUFFERS
+global_connect
