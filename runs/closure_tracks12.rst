@@ -126,3 +126,17 @@ nets finished with no violation, but the router then crashed while it wrote pin 
 HB1xp67 (a master that the block did not use yet) and again with a BUFx2 (signal 11 in
 ``drt::io::Writer::updateDbAccessPoints``). The stage now routes on the whole routed block after an incremental
 global route.
+On the whole block the first attempt stopped 14 minutes into the router's first pass with DRT-1231 (no access point
+on the scan enable pin of u_detect/window_by_bin[469], an untouched register far from every new cell), as the ECO
+notes of the flow warn. The stage now gives such a net new guides and routes again, up to four times. That third
+attempt was still in the router's first pass at 45 GB when this record was written, so the hold misses stand in
+``signoff/pending`` with their figures.
+
+Not checked
+-----------
+
+- ``make signoff-own`` did not run on this database, since ``make signoff`` stops at the failed sign-off run. The
+  floorplan, pin order, Vt, scan shift and reset figures in the README come from the previous routed database.
+- The hand-off views were not rebuilt from this database.
+- The flow's IR drop report (``6_report``, with its own feed assumptions) read 9.41% on VDD, against 18.7% for the
+  previous grid. Sign-off, with the bump feed points, is the judge.
