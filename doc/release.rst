@@ -12,7 +12,8 @@ Revision A
   markers, LVS, equivalence, rtl, gate-level runs, coverage, mutants, crossings, IR drop (1.38% on VDD, 1.98% on VSS),
   clocks, electrical and constraints pass. Setup is +12.7 ps at SS.
 - Open: hold by 3.5 ps at FF on 5 scan inputs and 2.1 ps at TT on one, and the hold ECO that should close them
-  (``make flow-hold-eco``), whose routing did not complete. See :doc:`../runs/closure_tracks12`.
+  (``make flow-hold-eco``), whose routing did not complete. The run record "Closure of revision A at 12 tracks" has
+  the details.
 
 Revision B
 ----------
