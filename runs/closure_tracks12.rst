@@ -129,7 +129,8 @@ global route.
 On the whole block the first attempt stopped 14 minutes into the router's first pass with DRT-1231 (no access point
 on the scan enable pin of u_detect/window_by_bin[469], an untouched register far from every new cell), as the ECO
 notes of the flow warn. The stage now gives such a net new guides and routes again, up to four times. That third
-attempt was still in the router's first pass at 45 GB when this record was written, so the hold misses stand in
+attempt stopped once more at the same pin, gave its net new guides, and was at 50% of the router's next first pass
+with 6,961 markers at 45 GB when this record was written. It was not converging, so the hold misses stand in
 ``signoff/pending`` with their figures.
 
 Not checked
