@@ -1,22 +1,65 @@
+# HOLD ECO ON THE ROUTED DATABASE
+# The last hold misses of revision A lie on register-to-register paths whose launching flop drives the capture
+# register's input over a few microns of wire, between two leaves of the clock tree whose arrivals moved by a few
+# picoseconds once the wires were extracted. Each such launching flop takes its RVT twin: the same layout, pin
+# shapes and size, with a slower clock-to-output. No cell moves and no wire changes, so the routed database, its
+# DRC and its LVS stay as they are; only the GDS is written again.
+#
+# The stage times the routed database itself, extracted with the platform's extraction rules by
+# flow/eco_extract.tcl, at the flow's corners (slow, fast) in mode func, and picks every launching flop of a register input with less than
+# CHEST_HOLD_MARGIN ps of hold slack at the fast corner. A swap stands only if the swapped flop keeps at least
+# CHEST_HOLD_SETUP_KEEP ps of setup slack at the slow corner on every path it launches. The inputs and flops are
+# written to reports/.../eco_hold_cells.txt. The stage fails if a hold miss remains that it cannot mend this way.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# START DATABASE
+# LIBERTY
+# The ICG cells' CLK to GCLK fall arcs carry a condition on ENA and SE, under which OpenSTA passes no clock to the
+# gated registers at all, so the flow's own timing leaves every register behind a clock gate without hold checks.
+# This stage reads a run-time copy of each sequential library without that condition, at both flow corners.
+set lib_copies $::env(OBJECTS_DIR)/lib_icg_timed
+file mkdir $lib_copies
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *_SEQ_* [file tail $lib_file]]} {
+      set source [open $lib_file]
+      set text [read $source]
+      close $source
+      set removed [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+      if {$removed == 0} {
+        error "eco_hold: no conditional ICG arc in $lib_file"
+      }
+      set lib_file $lib_copies/[file tail $lib_file]
+      set copy [open $lib_file w]
+      puts -nonewline $copy $text
+      close $copy
+    }
+    read_liberty -corner $corner $lib_file
+  }
+}
+
 set start $::env(CHEST_HOLD_START)
 read_db $start
-set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set row [expr {round(0.27 * $dbu)}]
-set group [$block findGroup assoc_group]
-set fence [lindex [[$block findRegion assoc_region] getBoundaries] 0]
-set delay_master [[ord::get_db] findMaster $::env(CHEST_HOLD_CELL)]
+# The libraries time in picoseconds.
+set margin $::env(CHEST_HOLD_MARGIN)
+set setup_keep $::env(CHEST_HOLD_SETUP_KEEP)
 
-# Global routing follows the edits from here, so that only the nets that they touch get new guides.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
+# Constraints of mode func, with the tree built
+set ::env(CHEST_MODE) func
+set ::clock_tree_built 1
+source $::env(CHEST_SDC)
+set_propagated_clock [all_clocks]
 
-# Database names escape the brackets of a register's name, and the list does not.
-proc find_inst {name} {
+# PARASITICS
+# flow/eco_extract.tcl extracts the same database in a session of its own, since extraction reorders the wires of the
+# database it runs in and drops their patches.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(CHEST_HOLD_SPEF)
+}
+
+# Database names escape the brackets of a register's name, and the timer's do not.
+proc db_inst {name} {
   global block
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -25,168 +68,106 @@ proc find_inst {name} {
   return $inst
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc rvt_twin {master_name} {
+  if {![regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} twin]} {
+    return ""
+  }
+  return $twin
 }
 
-# DELAY CELLS
-# Each listed register input gets a delay cell of its own, fed from the input's old net and placed beside the
-# register. Only that net and the new one change.
-set touched {}
-set added {}
-set source [open $::env(CHEST_HOLD_LIST)]
-set count 0
-foreach line [split [read $source] \n] {
-  if {[string match #* $line] || [string trim $line] eq ""} continue
-  set pin_name [lindex $line 0]
-  set slash [string last / $pin_name]
-  set inst [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco_hold: no register [string range $pin_name 0 [expr {$slash - 1}]]"
+# Register inputs below the margin at the fast corner, worst first, with the flop that launches each worst path
+proc hold_misses {} {
+  global margin
+  set found {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set end_pin [get_property [get_property $path endpoint] full_name]
+    set start [get_property $path startpoint]
+    set start_pin [get_property $start full_name]
+    lappend found [list $end_pin $start_pin $slack]
   }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_hold: no net on $pin_name"
-  }
-  set old_net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $delay_master "hold_eco_$count"]
-  set new_net [odb::dbNet_create $block "hold_eco_net_$count"]
-  $iterm disconnect
-  $iterm connect $new_net
-  [$buffer findITerm A] connect $old_net
-  [$buffer findITerm Y] connect $new_net
-  lassign [centre $inst] x y
-  $buffer setLocation $x [expr {$y / $row * $row}]
-  $buffer setPlacementStatus PLACED
-  if {[$inst getGroup] ne "NULL"} {
-    [$inst getGroup] addInst $buffer
-  }
-  dict set touched [$old_net getName] $old_net
-  dict set touched [$new_net getName] $new_net
-  dict set added [$buffer getName] [list $buffer $x $y]
-  incr count
-}
-close $source
-utl::report "eco_hold: $count delay cells of $::env(CHEST_HOLD_CELL)"
-
-# PLACEMENT
-# Fill goes around each new cell, and every other cell is locked while the legalizer runs.
-set fill_by_row {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  lassign [centre $inst] x y
-  dict lappend fill_by_row [expr {$y / $row}] [list $x $inst]
-}
-set window [expr {round(2.0 * $dbu)}]
-dict for {name entry} $added {
-  lassign $entry buffer x y
-  set target_row [expr {$y / $row}]
-  for {set r [expr {$target_row - 2}]} {$r <= $target_row + 2} {incr r} {
-    if {![dict exists $fill_by_row $r]} continue
-    set kept {}
-    foreach fill [dict get $fill_by_row $r] {
-      lassign $fill fill_x inst
-      if {abs($fill_x - $x) < $window} {
-        odb::dbInst_destroy $inst
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set fill_by_row $r $kept
-  }
+  return [lsort -real -index 2 $found]
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc launch_setup {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $inst_name/Q*] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
   }
-}
-detailed_placement -max_displacement {20 4}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-dict for {name entry} $added {
-  lassign $entry buffer x y
-  lassign [centre $buffer] bx by
-  set moved [expr {max($moved, abs($bx - $x) + abs($by - $y))}]
-}
-utl::report [format "eco_hold: delay cells legalized at most %.2f um from their registers" [expr {$moved / double($dbu)}]]
-global_connect
-
-# ROUTING
-# The touched nets lose their wires and get new guides, and the router routes them on the routed block. Holding every
-# other net as a special net would save memory, but the router then crashed writing pin access points back.
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_hold_congestion.rpt
-set drc_report $::env(REPORTS_DIR)/eco_hold_route_drc.rpt
-
-# The router can stop with DRT-1231 on a pin of an untouched net that it finds no access point for. That net loses
-# its wires and gets new guides too, and the route starts again.
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1} message]} break
-  if {$attempt == 4 || ![regexp {DRT-1231} $message]} {
-    error "eco_hold: detailed route stopped: $message"
-  }
-  set log [open $::env(LOG_DIR)/eco_hold.log]
-  set pins {}
-  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-    lappend pins [string map {\\ {}} $pin_name]
-  }
-  close $log
-  global_route -start_incremental
-  foreach pin_name [lsort -unique $pins] {
-    set slash [string last / $pin_name]
-    set inst [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] $net
-    utl::report "eco_hold: route attempt $attempt stopped at $pin_name, net [$net getName] is routed again"
-  }
-  global_route -end_incremental
+  return $worst
 }
 
-set violations 0
-set report [open $drc_report]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} { incr violations }
+set misses [hold_misses]
+utl::report "eco_hold: [llength $misses] register inputs within $margin ps of a hold miss at the fast corner"
+
+set swapped {}
+set kept_out {}
+foreach miss $misses {
+  lassign $miss end_pin start_pin slack
+  set slash [string last / $start_pin]
+  set inst_name [string range $start_pin 0 [expr {$slash - 1}]]
+  if {[dict exists $swapped $inst_name] || [dict exists $kept_out $inst_name]} continue
+  set inst [db_inst $inst_name]
+  if {$slash < 0 || $inst eq "NULL"} {
+    dict set kept_out $start_pin "not a cell output"
+    continue
+  }
+  set master [$inst getMaster]
+  set twin_name [rvt_twin [$master getName]]
+  set twin [expr {$twin_name eq "" ? "NULL" : [[ord::get_db] findMaster $twin_name]}]
+  if {![regexp {^(SDF|DFF)} [$master getName]] || $twin eq "NULL"} {
+    dict set kept_out $inst_name "[$master getName] has no RVT twin or is not a flop"
+    continue
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    dict set kept_out $inst_name "$twin_name is not the same size"
+    continue
+  }
+  replace_cell [get_cells $inst_name] $twin_name
+  set setup [launch_setup $inst_name]
+  if {$setup < $setup_keep} {
+    replace_cell [get_cells $inst_name] [$master getName]
+    dict set kept_out $inst_name [format "setup slack %.1f ps at the slow corner with RVT" $setup]
+    continue
+  }
+  dict set swapped $inst_name [list [$master getName] $twin_name $end_pin $slack $setup]
+}
+
+# The misses after the swaps
+set left [hold_misses]
+set below_zero {}
+# A path from an input port is judged against the port's budget and the clock's arrival at the port, which the
+# flow's SDC does not model as the sign-off modes do, so only register-to-register misses stop the stage.
+foreach miss $left {
+  if {[lindex $miss 2] < 0 && [string first / [lindex $miss 1]] >= 0} { lappend below_zero $miss }
+}
+
+set report [open $::env(REPORTS_DIR)/eco_hold_cells.txt w]
+puts $report "# Hold ECO of $start: launching flops swapped to their RVT twins (flow/eco_hold.tcl)"
+puts $report "# flop, old master, new master, capture input, its hold slack before (ps, fast), flop's setup slack after (ps, slow)"
+puts $report "swapped [dict size $swapped]"
+dict for {name entry} $swapped {
+  lassign $entry old new end_pin slack setup
+  puts $report [format "swapped %s %s %s %s %.1f %.1f" $name $old $new $end_pin $slack $setup]
+}
+puts $report "kept [dict size $kept_out]"
+dict for {name reason} $kept_out {
+  puts $report "kept $name: $reason"
+}
+puts $report "within_margin_after [llength $left]"
+foreach miss $left {
+  lassign $miss end_pin start_pin slack
+  puts $report [format "after %s %s %.1f" $end_pin $start_pin $slack]
 }
 close $report
-utl::report "eco_hold: $violations routing violations"
-if {$violations} {
-  error "eco_hold: $violations routing violations remain"
+utl::report "eco_hold: [dict size $swapped] flops swapped to RVT, [dict size $kept_out] kept,\
+  [llength $left] inputs within the margin after, [llength $below_zero] from registers below zero"
+if {[llength $below_zero]} {
+  error "eco_hold: [llength $below_zero] register-to-register hold misses remain at the fast corner, such as [lindex $below_zero 0]"
 }
-dict for {name net} $touched {
-  if {[$net getWire] eq "NULL"} {
-    error "eco_hold: net $name is not routed"
-  }
-}
-
-# FILL
-filler_placement -prefix HOLD_ECO_FILL_ $::env(FILL_CELLS)
-check_placement
 
 # CLOSED DATABASE
-set report [open $::env(REPORTS_DIR)/eco_hold_cells.txt w]
-puts $report "added $count"
-foreach name [lsort [dict keys $added]] {
-  puts $report "added $name $::env(CHEST_HOLD_CELL)"
-}
-puts $report "rerouted [dict size $touched]"
-foreach name [lsort [dict keys $touched]] {
-  puts $report "rerouted $name"
-}
-close $report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force [file rootname $start].sdc $::env(RESULTS_DIR)/6_1_fill.sdc

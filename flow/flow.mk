@@ -74,22 +74,23 @@ flow-clock:
 	CHEST_DB=$(abspath $(FLOW_CLOCK_DB)) $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report
 
 # HOLD ECO
-# The last hold misses of the routed database, listed by scripts/hold_endpoints.py from a whole sign-off run, each get
-# a delay cell on the routed database (flow/eco_hold.tcl), written as the flow variant closure. Its final report and
-# GDS come from the flow's own steps. The cell is a BUFx2, about 15 ps at FF, because the router crashed writing pin
-# access points for HB1xp67, a master that the routed block did not yet use.
-HOLD_LIST = flow/hold_endpoints.txt
-HOLD_CELL = BUFx2_ASAP7_75t_L
+# The last hold misses of the routed database: flow/eco_hold.tcl extracts and times it at both flow corners and
+# swaps the flop that launches each register input within HOLD_MARGIN ps of a miss at the fast corner to its RVT
+# twin, which has the same layout, where that flop keeps HOLD_SETUP_KEEP ps of setup at the slow corner. No cell
+# moves and no wire changes. The result is the flow variant closure; its final report and GDS come from the flow's
+# own steps.
+HOLD_MARGIN = 5
+HOLD_SETUP_KEEP = 50
 CLOSURE_RESULTS := $(FLOW_WORK)/results/asap7/chest/closure
 
-.PHONY: flow-hold-eco flow-hold-list
+.PHONY: flow-hold-eco
 
 flow-hold-eco:
-	CHEST_HOLD_START=$(FLOW_RESULTS)/6_final.odb CHEST_HOLD_LIST=$(abspath $(HOLD_LIST)) CHEST_HOLD_CELL=$(HOLD_CELL) \
+	mkdir -p $(CLOSURE_RESULTS)
+	CHEST_EXTRACT_DB=$(FLOW_RESULTS)/6_final.odb CHEST_EXTRACT_SPEF=$(CLOSURE_RESULTS)/eco_hold_start.spef \
+	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_hold_extract
+	CHEST_HOLD_START=$(FLOW_RESULTS)/6_final.odb CHEST_HOLD_SPEF=$(CLOSURE_RESULTS)/eco_hold_start.spef \
+	  CHEST_HOLD_MARGIN=$(HOLD_MARGIN) CHEST_HOLD_SETUP_KEEP=$(HOLD_SETUP_KEEP) \
 	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=eco_hold
+	rm -f $(CLOSURE_RESULTS)/eco_hold_start.spef
 	$(ORFS) FLOW_VARIANT=closure do-6_report do-gds
-
-# The list again from a whole sign-off run, for HOLD_SOURCE's database
-HOLD_SOURCE ?= the routed database
-flow-hold-list:
-	$(PYTHON) scripts/hold_endpoints.py build/signoff/chest $(HOLD_LIST) --source '$(HOLD_SOURCE)'
