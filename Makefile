@@ -128,7 +128,7 @@ pin-order:
 	openroad -python -exit -no_init scripts/pin_order.py $(FINAL_DB) doc/pin_order.txt
 
 own-vt:
-	openroad -python -exit -no_init scripts/check_vt.py $(FINAL_DB)
+	openroad -python -exit -no_init scripts/check_vt.py $(FINAL_DB) $(FLOW_WORK)/reports/asap7/chest/closure/eco_hold_cells.txt
 
 own-targets:
 	$(PYTHON) scripts/check_targets.py $(FINAL_DB) --spef $(CLOSURE_RESULTS)/6_final.spef
