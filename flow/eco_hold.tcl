@@ -1,39 +1,25 @@
 # HOLD ECO ON THE ROUTED DATABASE
-# The last hold misses of revision A lie on register-to-register paths whose launching flop drives the capture
-# register's input over a few microns of wire, between two leaves of the clock tree whose arrivals moved by a few
-# picoseconds once the wires were extracted. Each such launching flop takes its RVT twin: the same layout, pin
-# shapes and size, with a slower clock-to-output. No cell moves and no wire changes, so the routed database, its
-# DRC and its LVS stay as they are; only the GDS is written again.
+# The last hold misses of revision A lie on register-to-register paths, mostly a flop's output straight into the
+# next scan input, whose slack fell by more than the flow's 10 ps repair margin once the routed wires were extracted.
+# Each such launching flop takes its RVT twin: the same layout, pin shapes and size, with a slower clock-to-output.
+# No cell moves and no wire changes, so the routed database, its DRC and its LVS stay as they are; only the GDS is
+# written again.
 #
-# The stage times the routed database itself, extracted with the platform's extraction rules by
-# flow/eco_extract.tcl, at the flow's corners (slow, fast) in mode func, and picks every launching flop of a register input with less than
+# The stage times the routed database itself, extracted with the platform's rules by flow/eco_extract.tcl, at the
+# flow's corners (slow, fast) in mode func, and picks the launching flop of every register input with less than
 # CHEST_HOLD_MARGIN ps of hold slack at the fast corner. A swap stands only if the swapped flop keeps at least
 # CHEST_HOLD_SETUP_KEEP ps of setup slack at the slow corner on every path it launches. The inputs and flops are
-# written to reports/.../eco_hold_cells.txt. The stage fails if a hold miss remains that it cannot mend this way.
+# written to reports/.../eco_hold_cells.txt. The stage fails if a register-to-register hold miss remains; misses
+# from input ports are listed there, since the sign-off modes judge them against the ports' budgets.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # LIBERTY
-# The ICG cells' CLK to GCLK fall arcs carry a condition on ENA and SE, under which OpenSTA passes no clock to the
-# gated registers at all, so the flow's own timing leaves every register behind a clock gate without hold checks.
-# This stage reads a run-time copy of each sequential library without that condition, at both flow corners.
-set lib_copies $::env(OBJECTS_DIR)/lib_icg_timed
-file mkdir $lib_copies
+# Run-time copies of the sequential libraries, whose clock gates pass the clock in every mode
+# (flow/timing_setup.tcl).
+source [file join [file dirname [info script]] timing_setup.tcl]
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
-  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *_SEQ_* [file tail $lib_file]]} {
-      set source [open $lib_file]
-      set text [read $source]
-      close $source
-      set removed [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
-      if {$removed == 0} {
-        error "eco_hold: no conditional ICG arc in $lib_file"
-      }
-      set lib_file $lib_copies/[file tail $lib_file]
-      set copy [open $lib_file w]
-      puts -nonewline $copy $text
-      close $copy
-    }
+  foreach lib_file [chest_liberty $::env([string toupper $corner]_LIB_FILES) $::env(OBJECTS_DIR)/lib_icg_timed] {
     read_liberty -corner $corner $lib_file
   }
 }

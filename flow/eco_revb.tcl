@@ -4,7 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set start $::env(CHEST_ECO_START)
 read_db $start
-read_sdc [file rootname $start].sdc
+# The start database's constraints, which the flow keeps beside its filled database
+read_sdc [file join [file dirname $start] 6_1_fill.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
@@ -12,9 +13,6 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Global routing follows the edits from here, so that only the nets that they touch get new guides.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 source $::env(CHEST_ECO_PATCH)
 
 # PATCH NETS
@@ -347,43 +345,14 @@ if {[info exists ::env(CHEST_ECO_PLACED)]} {
   write_db $::env(CHEST_ECO_PLACED)
 }
 
-# ROUTING
-# The touched nets lose their wires and get new guides, and the router routes them on the routed block. Holding every
-# other net as a special net would save memory, but the router then crashed writing pin access points back.
+# ROUTED LATER
+# The touched nets lose their wires. flow/eco_route_held.tcl routes them in a scratch database read from this DEF,
+# with every other net held as it is, and flow/eco_revb_wires.tcl copies their new wiring into this database.
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
-set drc_report $::env(REPORTS_DIR)/eco_revb_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-
-set violations 0
-set report [open $drc_report]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} { incr violations }
-}
-close $report
-utl::report "eco_revb: $violations routing violations"
-if {$violations} {
-  error "eco_revb: $violations routing violations remain"
-}
-set unrouted {}
-dict for {name net} $touched {
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted $name
-  }
-}
-if {[llength $unrouted]} {
-  error "eco_revb: [llength $unrouted] nets are not routed, such as [lindex $unrouted 0]"
-}
-
-# FILL
-filler_placement -prefix ECO_REVB_FILL_ $::env(FILL_CELLS)
-check_placement
-
-# REVISION B DATABASE
 set report [open $::env(REPORTS_DIR)/eco_revb_cells.txt w]
 puts $report "added [dict size $added_cells]"
 foreach name [lsort [dict keys $added_cells]] {
@@ -398,5 +367,10 @@ foreach name [lsort [dict keys $touched]] {
   puts $report "rerouted $name"
 }
 close $report
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file rootname $start].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set names [open $::env(RESULTS_DIR)/eco_touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $names $name
+}
+close $names
+write_db $::env(RESULTS_DIR)/eco_placed.odb
+write_def $::env(RESULTS_DIR)/eco_placed.def

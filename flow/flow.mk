@@ -93,4 +93,5 @@ flow-hold-eco:
 	  CHEST_HOLD_MARGIN=$(HOLD_MARGIN) CHEST_HOLD_SETUP_KEEP=$(HOLD_SETUP_KEEP) \
 	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=eco_hold
 	rm -f $(CLOSURE_RESULTS)/eco_hold_start.spef
+	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=closure do-6_report do-gds

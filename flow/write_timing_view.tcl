@@ -8,7 +8,9 @@ if {$corner eq "typical"} {
 } else {
   set libraries $::env([string toupper $corner]_LIB_FILES)
 }
-foreach library $libraries {
+# Run-time copies of the sequential libraries, whose clock gates pass the clock in every mode (flow/timing_setup.tcl)
+source [file join [file dirname [info script]] timing_setup.tcl]
+foreach library [chest_liberty $libraries $::env(CHEST_VIEWS)/../lib_icg_timed_$corner] {
   read_liberty $library
 }
 read_db $::env(CHEST_DB)
@@ -25,6 +27,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set spef $::env(CHEST_VIEWS)/chest_$corner.spef
 if {$routed} {
+  chest_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 

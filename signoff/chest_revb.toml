@@ -77,6 +77,12 @@ to = ["u_reg_reset_sync.first_stage", "u_reg_reset_sync.second_stage"]
 modes = ["func"]
 reason = "asynchronous reset of clk_reg, released through u_reg_reset_sync"
 
+# The same bump feed points as revision A (written there by flow/bump_sources.tcl): the ECO keeps the grid and the
+# outline, which fix them.
+[power]
+sources.VDD = [["M9", 19.080, 2.620], ["M9", 19.080, 8.620], ["M9", 19.080, 14.620], ["M9", 25.080, 2.620], ["M9", 25.080, 8.620], ["M9", 25.080, 14.620], ["M9", 19.080, 52.620], ["M9", 19.080, 58.620], ["M9", 19.080, 64.620], ["M9", 25.080, 52.620], ["M9", 25.080, 58.620], ["M9", 25.080, 64.620], ["M9", 19.080, 102.620], ["M9", 19.080, 108.620], ["M9", 19.080, 114.620], ["M9", 25.080, 102.620], ["M9", 25.080, 108.620], ["M9", 25.080, 114.620], ["M9", 19.080, 152.620], ["M9", 19.080, 158.620], ["M9", 19.080, 164.620], ["M9", 25.080, 152.620], ["M9", 25.080, 158.620], ["M9", 25.080, 164.620], ["M9", 67.080, 2.620], ["M9", 67.080, 8.620], ["M9", 67.080, 14.620], ["M9", 73.080, 2.620], ["M9", 73.080, 8.620], ["M9", 73.080, 14.620], ["M9", 67.080, 52.620], ["M9", 67.080, 58.620], ["M9", 67.080, 64.620], ["M9", 73.080, 52.620], ["M9", 73.080, 58.620], ["M9", 73.080, 64.620], ["M9", 67.080, 102.620], ["M9", 67.080, 108.620], ["M9", 67.080, 114.620], ["M9", 73.080, 102.620], ["M9", 73.080, 108.620], ["M9", 73.080, 114.620], ["M9", 67.080, 152.620], ["M9", 67.080, 158.620], ["M9", 67.080, 164.620], ["M9", 73.080, 152.620], ["M9", 73.080, 158.620], ["M9", 73.080, 164.620], ["M9", 115.080, 2.620], ["M9", 115.080, 8.620], ["M9", 115.080, 14.620], ["M9", 121.080, 2.620], ["M9", 121.080, 8.620], ["M9", 121.080, 14.620], ["M9", 127.080, 2.620], ["M9", 127.080, 8.620], ["M9", 127.080, 14.620], ["M9", 115.080, 52.620], ["M9", 115.080, 58.620], ["M9", 115.080, 64.620], ["M9", 121.080, 52.620], ["M9", 121.080, 58.620], ["M9", 121.080, 64.620], ["M9", 127.080, 52.620], ["M9", 127.080, 58.620], ["M9", 127.080, 64.620], ["M9", 115.080, 102.620], ["M9", 115.080, 108.620], ["M9", 115.080, 114.620], ["M9", 121.080, 102.620], ["M9", 121.080, 108.620], ["M9", 121.080, 114.620], ["M9", 127.080, 102.620], ["M9", 127.080, 108.620], ["M9", 127.080, 114.620], ["M9", 115.080, 152.620], ["M9", 115.080, 158.620], ["M9", 115.080, 164.620], ["M9", 121.080, 152.620], ["M9", 121.080, 158.620], ["M9", 121.080, 164.620], ["M9", 127.080, 152.620], ["M9", 127.080, 158.620], ["M9", 127.080, 164.620], ["M9", 169.080, 2.620], ["M9", 169.080, 8.620], ["M9", 169.080, 14.620], ["M9", 175.080, 2.620], ["M9", 175.080, 8.620], ["M9", 175.080, 14.620], ["M9", 169.080, 52.620], ["M9", 169.080, 58.620], ["M9", 169.080, 64.620], ["M9", 175.080, 52.620], ["M9", 175.080, 58.620], ["M9", 175.080, 64.620], ["M9", 169.080, 102.620], ["M9", 169.080, 108.620], ["M9", 169.080, 114.620], ["M9", 175.080, 102.620], ["M9", 175.080, 108.620], ["M9", 175.080, 114.620], ["M9", 169.080, 152.620], ["M9", 169.080, 158.620], ["M9", 169.080, 164.620], ["M9", 175.080, 152.620], ["M9", 175.080, 158.620], ["M9", 175.080, 164.620], ["M9", 217.080, 2.620], ["M9", 217.080, 8.620], ["M9", 217.080, 14.620], ["M9", 223.080, 2.620], ["M9", 223.080, 8.620], ["M9", 223.080, 14.620], ["M9", 217.080, 52.620], ["M9", 217.080, 58.620], ["M9", 217.080, 64.620], ["M9", 223.080, 52.620], ["M9", 223.080, 58.620], ["M9", 223.080, 64.620], ["M9", 217.080, 102.620], ["M9", 217.080, 108.620], ["M9", 217.080, 114.620], ["M9", 223.080, 102.620], ["M9", 223.080, 108.620], ["M9", 223.080, 114.620], ["M9", 217.080, 152.620], ["M9", 217.080, 158.620], ["M9", 217.080, 164.620], ["M9", 223.080, 152.620], ["M9", 223.080, 158.620], ["M9", 223.080, 164.620]]
+sources.VSS = [["M9", 40.080, 27.620], ["M9", 40.080, 33.620], ["M9", 40.080, 39.620], ["M9", 46.080, 27.620], ["M9", 46.080, 33.620], ["M9", 46.080, 39.620], ["M9", 52.080, 27.620], ["M9", 52.080, 33.620], ["M9", 52.080, 39.620], ["M9", 40.080, 77.620], ["M9", 40.080, 83.620], ["M9", 40.080, 89.620], ["M9", 46.080, 77.620], ["M9", 46.080, 83.620], ["M9", 46.080, 89.620], ["M9", 52.080, 77.620], ["M9", 52.080, 83.620], ["M9", 52.080, 89.620], ["M9", 40.080, 127.620], ["M9", 40.080, 133.620], ["M9", 40.080, 139.620], ["M9", 46.080, 127.620], ["M9", 46.080, 133.620], ["M9", 46.080, 139.620], ["M9", 52.080, 127.620], ["M9", 52.080, 133.620], ["M9", 52.080, 139.620], ["M9", 40.080, 177.620], ["M9", 40.080, 183.620], ["M9", 40.080, 189.620], ["M9", 46.080, 177.620], ["M9", 46.080, 183.620], ["M9", 46.080, 189.620], ["M9", 52.080, 177.620], ["M9", 52.080, 183.620], ["M9", 52.080, 189.620], ["M9", 94.080, 27.620], ["M9", 94.080, 33.620], ["M9", 94.080, 39.620], ["M9", 100.080, 27.620], ["M9", 100.080, 33.620], ["M9", 100.080, 39.620], ["M9", 94.080, 77.620], ["M9", 94.080, 83.620], ["M9", 94.080, 89.620], ["M9", 100.080, 77.620], ["M9", 100.080, 83.620], ["M9", 100.080, 89.620], ["M9", 94.080, 127.620], ["M9", 94.080, 133.620], ["M9", 94.080, 139.620], ["M9", 100.080, 127.620], ["M9", 100.080, 133.620], ["M9", 100.080, 139.620], ["M9", 94.080, 177.620], ["M9", 94.080, 183.620], ["M9", 94.080, 189.620], ["M9", 100.080, 177.620], ["M9", 100.080, 183.620], ["M9", 100.080, 189.620], ["M9", 142.080, 27.620], ["M9", 142.080, 33.620], ["M9", 142.080, 39.620], ["M9", 148.080, 27.620], ["M9", 148.080, 33.620], ["M9", 148.080, 39.620], ["M9", 142.080, 77.620], ["M9", 142.080, 83.620], ["M9", 142.080, 89.620], ["M9", 148.080, 77.620], ["M9", 148.080, 83.620], ["M9", 148.080, 89.620], ["M9", 142.080, 127.620], ["M9", 142.080, 133.620], ["M9", 142.080, 139.620], ["M9", 148.080, 127.620], ["M9", 148.080, 133.620], ["M9", 148.080, 139.620], ["M9", 142.080, 177.620], ["M9", 142.080, 183.620], ["M9", 142.080, 189.620], ["M9", 148.080, 177.620], ["M9", 148.080, 183.620], ["M9", 148.080, 189.620], ["M9", 190.080, 27.620], ["M9", 190.080, 33.620], ["M9", 190.080, 39.620], ["M9", 196.080, 27.620], ["M9", 196.080, 33.620], ["M9", 196.080, 39.620], ["M9", 202.080, 27.620], ["M9", 202.080, 33.620], ["M9", 202.080, 39.620], ["M9", 190.080, 77.620], ["M9", 190.080, 83.620], ["M9", 190.080, 89.620], ["M9", 196.080, 77.620], ["M9", 196.080, 83.620], ["M9", 196.080, 89.620], ["M9", 202.080, 77.620], ["M9", 202.080, 83.620], ["M9", 202.080, 89.620], ["M9", 190.080, 127.620], ["M9", 190.080, 133.620], ["M9", 190.080, 139.620], ["M9", 196.080, 127.620], ["M9", 196.080, 133.620], ["M9", 196.080, 139.620], ["M9", 202.080, 127.620], ["M9", 202.080, 133.620], ["M9", 202.080, 139.620], ["M9", 190.080, 177.620], ["M9", 190.080, 183.620], ["M9", 190.080, 189.620], ["M9", 196.080, 177.620], ["M9", 196.080, 183.620], ["M9", 196.080, 189.620], ["M9", 202.080, 177.620], ["M9", 202.080, 183.620], ["M9", 202.080, 189.620], ["M9", 244.080, 27.620], ["M9", 244.080, 33.620], ["M9", 244.080, 39.620], ["M9", 250.080, 27.620], ["M9", 250.080, 33.620], ["M9", 250.080, 39.620], ["M9", 244.080, 77.620], ["M9", 244.080, 83.620], ["M9", 244.080, 89.620], ["M9", 250.080, 77.620], ["M9", 250.080, 83.620], ["M9", 250.080, 89.620], ["M9", 244.080, 127.620], ["M9", 244.080, 133.620], ["M9", 244.080, 139.620], ["M9", 250.080, 127.620], ["M9", 250.080, 133.620], ["M9", 250.080, 139.620], ["M9", 244.080, 177.620], ["M9", 244.080, 183.620], ["M9", 244.080, 189.620], ["M9", 250.080, 177.620], ["M9", 250.080, 183.620], ["M9", 250.080, 189.620]]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
@@ -89,6 +95,14 @@ names = ["desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "de
   "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
   "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "reserved bits: the descriptor uses [10:0], and no register has a writable field above bit 7"
+
+# Registers that synthesis replaces with tie cells, as in revision A
+[[retimed]]
+registers = ["fwd_tag[25]", "fit_list_presence[0]", "fit_list_presence[8]", "fit_list_presence[16]",
+  "fit_list_presence[24]", "fit_list_presence[32]", "fit_list_presence[40]", "fit_list_presence[48]",
+  "fit_list_presence[56]", "fit_list_presence[64]", "fit_list_presence[72]", "fit_list_presence[80]",
+  "fit_list_presence[88]", "u_fit.u_track_store.g_macro[0].u_sram.write_data[0]"]
+reason = "each is loaded only with 1 and has no reset, so opt_dff replaces it with a tie cell; the forward flag of a reconstruction tag, the current-occasion bit of a fit list entry and the valid bit of a track word"
 
 # FAULTS
 # Mutants are drawn over all modules, as in revision A, and the draw seldom lands on the few lines that revision B

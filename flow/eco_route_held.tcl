@@ -1,0 +1,120 @@
+# ECO ROUTING WITH HELD NETS
+# Routes the nets that an ECO touched (CHEST_ECO_TOUCHED, one name a line) on the placed ECO's DEF (CHEST_ECO_DEF),
+# in a scratch database read from that DEF. Every other routed net is held: its wiring is copied to special wires
+# and the net made special, so the router keeps it exactly and routes the touched nets around it. (Held so in a
+# database read from .odb, the router crashed writing pin access points back.) A held net that the router reports
+# a violation against is released and routed too, and the round starts again. The scratch database is written as
+# DEF (CHEST_ECO_ROUTED_DEF), from which the ECO's own database takes the routed nets' wiring.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) { read_lef $lef }
+foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+read_def $::env(CHEST_ECO_DEF)
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+
+set touched {}
+set source [open $::env(CHEST_ECO_TOUCHED)]
+foreach name [split [read $source] \n] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco_route_held: no net $name" }
+  dict set touched $name $net
+}
+close $source
+
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set path_itr [odb::new_dbWirePathItr]
+
+proc hold {net} {
+  global path path_shape path_itr
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbWirePathItr_begin $path_itr [$net getWire]
+  while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+}
+
+proc release {net} {
+  $net destroySWires
+  $net clearSpecial
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+  hold $net
+  dict set held [$net getName] $net
+}
+utl::report "eco_route_held: [dict size $touched] nets to route, [dict size $held] held"
+
+source $::env(FASTROUTE_TCL)
+set drc_report $::env(REPORTS_DIR)/eco_route_held_drc.rpt
+set released 0
+for {set round 1} {$round <= 4} {incr round} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_held_congestion.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+
+  set violations 0
+  set blocking {}
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} { incr violations }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[dict exists $held $name]} { dict set blocking $name [dict get $held $name] }
+    }
+  }
+  close $report
+  utl::report "eco_route_held: round $round, $violations violations, [dict size $blocking] held nets among them"
+  if {!$violations} break
+  if {![dict size $blocking]} {
+    error "eco_route_held: $violations routing violations among the routed nets"
+  }
+  dict for {name net} $blocking {
+    release $net
+    dict unset held $name
+    dict set touched $name $net
+    incr released
+  }
+}
+if {$violations} {
+  error "eco_route_held: $violations routing violations after round 4"
+}
+
+set unrouted {}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "eco_route_held: [llength $unrouted] nets are not routed, such as [lindex $unrouted 0]"
+}
+utl::report "eco_route_held: [dict size $touched] nets routed, $released of them released from hold"
+
+# Only the routed nets' wiring is read from here; the held nets go back to what they were for the DEF.
+dict for {name net} $held {
+  release $net
+}
+set names [open $::env(CHEST_ECO_ROUTED_NETS) w]
+foreach name [lsort [dict keys $touched]] {
+  puts $names $name
+}
+close $names
+write_def $::env(CHEST_ECO_ROUTED_DEF)
