@@ -8,9 +8,9 @@
 # The stage times the routed database itself, extracted with the platform's rules by flow/eco_extract.tcl, at the
 # flow's corners (slow, fast) in mode func, and picks the launching flop of every register input with less than
 # CHEST_HOLD_MARGIN ps of hold slack at the fast corner. A swap stands only if the swapped flop keeps at least
-# CHEST_HOLD_SETUP_KEEP ps of setup slack at the slow corner on every path it launches. The inputs and flops are
-# written to reports/.../eco_hold_cells.txt. The stage fails if a register-to-register hold miss remains; misses
-# from input ports are listed there, since the sign-off modes judge them against the ports' budgets.
+# CHEST_HOLD_SETUP_KEEP ps of setup slack at the slow corner on every path that it launches or captures. The inputs
+# and flops are written to reports/.../eco_hold_cells.txt. The stage fails if a register-to-register hold miss
+# remains; misses from input ports are listed there, since the sign-off modes judge them against the ports' budgets.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # LIBERTY
@@ -76,9 +76,12 @@ proc hold_misses {} {
   return [lsort -real -index 2 $found]
 }
 
-proc launch_setup {inst_name} {
+# Worst setup slack on every path that the flop launches or captures: the RVT twin is slower to its output and asks
+# for more setup time at its inputs.
+proc flop_setup {inst_name} {
   set worst 1e9
-  foreach pin [get_pins -quiet $inst_name/Q*] {
+  foreach pin [get_pins -quiet $inst_name/*] {
+    if {[get_property $pin direction] ni {input output}} continue
     set slack [get_property $pin slack_max]
     if {$slack ne "INF" && $slack < $worst} { set worst $slack }
   }
@@ -112,7 +115,7 @@ foreach miss $misses {
     continue
   }
   replace_cell [get_cells $inst_name] $twin_name
-  set setup [launch_setup $inst_name]
+  set setup [flop_setup $inst_name]
   if {$setup < $setup_keep} {
     replace_cell [get_cells $inst_name] [$master getName]
     dict set kept_out $inst_name [format "setup slack %.1f ps at the slow corner with RVT" $setup]
