@@ -195,3 +195,10 @@ fixes and the runs that cover them are listed here.
      - serious
      - The flow runs at 8 threads, pinned in the flow settings, and each routed run records its peak memory and time.
      - route log and run record of each routed run
+   * - 23
+     - The hold ECO swaps flops to RVT, where the plan makes every flop LVT. Its first version also checked setup only
+       on the paths that a swapped flop launches, and one swapped flop lost 3 ps of setup on the path that it captures.
+     - minor
+     - A flop may be RVT only where the hold ECO's report names it, and a swap stands only with 50 ps of setup left on
+       every path that the flop launches or captures.
+     - ``scripts/check_vt.py`` with the hold ECO's report (``make own-vt``); slack check of the sign-off run

@@ -2,9 +2,11 @@
 # Routes the nets that an ECO touched (CHEST_ECO_TOUCHED, one name a line) on the placed ECO's DEF (CHEST_ECO_DEF),
 # in a scratch database read from that DEF. Every other routed net is held: its wiring is copied to special wires
 # and the net made special, so the router keeps it exactly and routes the touched nets around it. (Held so in a
-# database read from .odb, the router crashed writing pin access points back.) A held net that the router reports
-# a violation against is released and routed too, and the round starts again. The scratch database is written as
-# DEF (CHEST_ECO_ROUTED_DEF), from which the ECO's own database takes the routed nets' wiring.
+# database read from .odb, the router crashed writing pin access points back.) The held nets that the router reports
+# a violation against are added to CHEST_ECO_RELEASED and the session stops; the next session, a new round from the
+# same DEF, routes them too (a second global route in one session left their guides unconnected, DRT-0218). The
+# scratch database is written as DEF (CHEST_ECO_ROUTED_DEF), from which the ECO's own database takes the routed nets'
+# wiring.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) { read_lef $lef }
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
@@ -13,14 +15,19 @@ set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 
 set touched {}
-set source [open $::env(CHEST_ECO_TOUCHED)]
-foreach name [split [read $source] \n] {
-  if {$name eq ""} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco_route_held: no net $name" }
-  dict set touched $name $net
+set released 0
+foreach {list_file kind} [list $::env(CHEST_ECO_TOUCHED) touched $::env(CHEST_ECO_RELEASED) released] {
+  if {$kind eq "released" && ![file exists $list_file]} continue
+  set source [open $list_file]
+  foreach name [split [read $source] \n] {
+    if {$name eq "" || [dict exists $touched $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco_route_held: no net $name" }
+    dict set touched $name $net
+    if {$kind eq "released"} { incr released }
+  }
+  close $source
 }
-close $source
 
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -61,45 +68,41 @@ utl::report "eco_route_held: [dict size $touched] nets to route, [dict size $hel
 
 source $::env(FASTROUTE_TCL)
 set drc_report $::env(REPORTS_DIR)/eco_route_held_drc.rpt
-set released 0
-for {set round 1} {$round <= 4} {incr round} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_held_congestion.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_held_congestion.rpt
+# The count of violations falls for the first passes and then stays where a held net is in the way.
+detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
 
-  set violations 0
-  set blocking {}
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" $line]} { incr violations }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[dict exists $held $name]} { dict set blocking $name [dict get $held $name] }
-    }
+set violations 0
+set blocking {}
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} { incr violations }
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    if {[dict exists $held $name]} { dict set blocking $name 1 }
   }
-  close $report
-  utl::report "eco_route_held: round $round, $violations violations, [dict size $blocking] held nets among them"
-  if {!$violations} break
+}
+close $report
+utl::report "eco_route_held: $violations violations, [dict size $blocking] held nets among them"
+if {$violations} {
   if {![dict size $blocking]} {
     error "eco_route_held: $violations routing violations among the routed nets"
   }
-  dict for {name net} $blocking {
-    release $net
-    dict unset held $name
-    dict set touched $name $net
-    incr released
+  set out [open $::env(CHEST_ECO_RELEASED) a]
+  foreach name [lsort [dict keys $blocking]] {
+    puts $out $name
   }
-}
-if {$violations} {
-  error "eco_route_held: $violations routing violations after round 4"
+  close $out
+  error "eco_route_held: [dict size $blocking] held nets released for the next round"
 }
 
 set unrouted {}
 dict for {name net} $touched {
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted $name
   }
 }

@@ -1,0 +1,90 @@
+Hold closure of revision A by Vt swap
+=====================================
+
+The clean run of :doc:`closure_tracks12` failed only hold: -3.5 ps at FF on 5 scan inputs and -2.1 ps at TT on one,
+each fed straight from the previous flop's output. Three attempts to route delay cells on the routed database failed
+in the router (that record). This pass closes hold without routing: each flop that launches a path with too little
+hold slack takes its RVT twin, which has the same layout, pin shapes and size and a slower clock-to-output. No cell
+moves and no wire changes. RTL is unchanged (95df7d2).
+
+Cause and stage
+---------------
+
+The flow repairs hold with 10 ps of margin on estimated parasitics at global route. On a few dozen paths, mostly a
+flop's output wired a few microns to the next flop's scan input across two clock leaves, the extracted slack came out
+more than 10 ps lower. ``make flow-hold-eco`` now:
+
+#. extracts the routed database in a session of its own (``flow/eco_extract.tcl``). Extraction reorders the wires of
+   the database it runs in and drops their patches (a first version that extracted in the ECO's own session wrote a
+   DEF with no RECT patches at all, 81 MB against 146), so that session writes only the SPEF;
+#. times the database at the flow's slow and fast corners in mode func, each corner with that SPEF, and with a
+   run-time copy of the sequential libraries without the ICG arcs' enable condition (``flow/timing_setup.tcl``), as
+   the sign-off command times gated registers;
+#. for every register input within 5 ps of a hold miss at the fast corner, swaps the flop that launches its worst
+   path to the RVT twin, and keeps the swap only if the flop still has 50 ps of setup slack at the slow corner on
+   every path it launches or captures (``flow/eco_hold.tcl``);
+#. writes ``6_1_fill.odb`` of the flow variant ``closure`` and runs the flow's final report and GDS on it.
+
+The stage fails if a register-to-register hold miss remains at the fast corner. Paths from input ports are listed but
+do not stop it: the flow's SDC puts the port clocks' arrival at zero, and the sign-off modes judge these inputs
+against their budgets with the real arrival.
+
+The project's Vt rule (flops and clock cells LVT) now lets a flop be RVT only where the hold ECO's report names it
+(``scripts/check_vt.py``). Without the report, the check fails on the swapped database::
+
+    check_vt: FAIL u_assoc/before_q\[30\]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R) is a flop or clock cell but not LVT
+    ...
+    check_vt: FAIL
+
+Development runs
+----------------
+
+Both ran on the routed database of the clean run of commit 4b29996, copied to ``build/hold_test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run 4b29996
+     - First version (7ab9702)
+     - Final version (71341db)
+   * - Inputs within 5 ps at the fast corner (flow's timing)
+     - 71
+     - 71
+     - 71
+   * - Flops swapped to RVT
+     - 0
+     - 59
+     - 58
+   * - Inputs within 5 ps after, from registers
+     -
+     - none
+     - 1, a scan input at +4.9 ps fed by the flop kept LVT
+   * - Least setup slack of a swapped flop, slow corner (flow's timing)
+     -
+     - 213.0 ps on its launched paths; its captured paths were not checked
+     - 85.8 ps on every path
+   * - Stage time, with the final report and GDS
+     -
+     - 8 min 23 s at 8 threads
+     - 8 min 47 s at 4 threads
+
+The flow's own timing agreed with sign-off to 0.1 ps on the worst input (-3.5 ps in both). The stage repeated
+exactly: a second run of the first version wrote the same report and a byte-identical database.
+
+A whole sign-off run on the first version's database (``make flow-hold-eco && make signoff-run`` in a checkout of
+7ab9702, 41 min) passed every check but slack, and slack failed only on the four hold rows of ``signoff/pending``,
+which no longer had anything under them::
+
+    fail pending/hold/func/FF: nothing fails under the pending row chest:slack:hold/func/FF: remove the row
+    SIGNOFF FAIL chest (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its hold slack was +3.4 ps at SS, +5.2 ps at FF and +5.4 ps at TT, in both modes. Setup in func at SS fell from
++12.7 to +9.7 ps, into ``u_recon/fwd_data[23]``, a flop that version had swapped: the RVT twin asks for more setup
+time at its own inputs, which that version did not check. The final version keeps that flop LVT (its captured
+paths had 9.7 ps with the twin), and leaves its one scan input at +4.9 ps of hold in the flow's timing.
+
+Release run
+-----------
+
+*Filled in from the clean run below.*
