@@ -57,7 +57,8 @@ revb-patch: revb-synth
 # round before ran into, and their wiring is copied back before fill (eco_revb_wires.tcl).
 REVB_ECO_ENV = CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_DEF=$(REVB_RESULTS)/eco_placed.def \
   CHEST_ECO_TOUCHED=$(REVB_RESULTS)/eco_touched.txt CHEST_ECO_ROUTED_DEF=$(REVB_RESULTS)/eco_routed.def \
-  CHEST_ECO_ROUTED_NETS=$(REVB_RESULTS)/eco_routed.txt CHEST_ECO_RELEASED=$(REVB_RESULTS)/eco_released.txt
+  CHEST_ECO_ROUTED_NETS=$(REVB_RESULTS)/eco_routed.txt CHEST_ECO_RELEASED=$(REVB_RESULTS)/eco_released.txt \
+  CHEST_ECO_NEW_CELLS=$(REVB_RESULTS)/eco_new_cells.txt
 
 revb-route: revb-patch
 	CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_PATCH=$(abspath $(REVB_WORK)/patch.tcl) \

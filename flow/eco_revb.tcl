@@ -367,6 +367,11 @@ foreach name [lsort [dict keys $touched]] {
   puts $report "rerouted $name"
 }
 close $report
+set names [open $::env(RESULTS_DIR)/eco_new_cells.txt w]
+foreach name [lsort [dict keys $added_cells]] {
+  puts $names $name
+}
+close $names
 set names [open $::env(RESULTS_DIR)/eco_touched.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $names $name

@@ -33,10 +33,78 @@ set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 set path_itr [odb::new_dbWirePathItr]
 
+# Cells that the ECO placed (CHEST_ECO_NEW_CELLS, one name a line), in buckets of 2 um by their outlines, each with
+# the layers that its master draws on (M1, and V1 and M2 in flops). The router takes a held net as fixed and does not
+# check it against a cell's own shapes, so a held wire on one of those layers over a new cell would short into it
+# unseen (the LVS check found two such shorts on the first routed patch): such a net is routed again instead.
+proc master_layers {master} {
+  set layers {}
+  foreach box [$master getObstructions] {
+    dict set layers [[$box getTechLayer] getName] 1
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} { dict set layers [[$box getTechLayer] getName] 1 }
+      }
+    }
+  }
+  return [dict keys $layers]
+}
+
+set bucket [expr {2 * [$block getDbUnitsPerMicron]}]
+set new_boxes {}
+set new_cells 0
+set source [open $::env(CHEST_ECO_NEW_CELLS)]
+foreach name [split [read $source] \n] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_route_held: no new cell $name" }
+  set box [$inst getBBox]
+  set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [master_layers [$inst getMaster]]]
+  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+      dict lappend new_boxes "$bx,$by" $entry
+    }
+  }
+  incr new_cells
+}
+close $source
+
+# Whether a shape lies in a bucket that holds a new cell
+proc near_new_cell {x0 y0 x1 y1} {
+  global bucket new_boxes
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {[dict exists $new_boxes "$bx,$by"]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Whether a shape on any of LAYERS overlaps a new cell that draws on that layer
+proc over_new_cell {x0 y0 x1 y1 layers} {
+  global bucket new_boxes
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $new_boxes "$bx,$by"]} continue
+      foreach entry [dict get $new_boxes "$bx,$by"] {
+        lassign $entry cx0 cy0 cx1 cy1 cell_layers
+        if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+          foreach layer $layers {
+            if {$layer in $cell_layers} { return 1 }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Holds a net, or returns 0 where its wiring lies over a new cell on a layer that the cell draws on
 proc hold {net} {
   global path path_shape path_itr
-  $net setSpecial
-  set swire [odb::dbSWire_create $net ROUTED]
+  set boxes {}
   odb::dbWirePathItr_begin $path_itr [$net getWire]
   while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
     while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
@@ -45,12 +113,33 @@ proc hold {net} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} { set via [$shape getVia] }
         lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
+        if {[near_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          foreach box [$via getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
+          }
+          if {[over_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $layers]} { return 0 }
+        }
+        lappend boxes [list via $via $x $y]
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        if {[over_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [list [$layer getName]]]} {
+          return 0
+        }
+        lappend boxes [list wire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach entry $boxes {
+    if {[lindex $entry 0] eq "via"} {
+      odb::dbSBox_create $swire [lindex $entry 1] [lindex $entry 2] [lindex $entry 3] NONE
+    } else {
+      odb::dbSBox_create $swire {*}[lrange $entry 1 end] NONE
+    }
+  }
+  return 1
 }
 
 proc release {net} {
@@ -59,12 +148,18 @@ proc release {net} {
 }
 
 set held {}
+set under 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-  hold $net
-  dict set held [$net getName] $net
+  if {[hold $net]} {
+    dict set held [$net getName] $net
+  } else {
+    dict set touched [$net getName] $net
+    incr under
+  }
 }
-utl::report "eco_route_held: [dict size $touched] nets to route, [dict size $held] held"
+utl::report "eco_route_held: [dict size $touched] nets to route ($under of them over the $new_cells new cells),\
+  [dict size $held] held"
 
 source $::env(FASTROUTE_TCL)
 set drc_report $::env(REPORTS_DIR)/eco_route_held_drc.rpt
