@@ -185,9 +185,9 @@ association is not proved against it.
 Routed slack
 ------------
 
-The slacks below are to be filled from the final sign-off run of each revision, as the worst setup slack at SS with
-extracted parasitics of the paths that start and end at the named registers of ``u_assoc``. No figure has been
-entered yet.
+The slacks below are the worst setup slack at SS with extracted parasitics, from revision A's release sign-off run
+(commit 71341db; the claim loop by ``make paths``, the others from that run's timing facts). Revision B's run was
+stopped before these were taken.
 
 .. list-table::
    :header-rows: 1
@@ -196,11 +196,11 @@ entered yet.
      - Revision A, routed slack at SS
      - Revision B, routed slack at SS
    * - Claim loop, ``taken_q`` to ``taken_q``
-     - **[to be filled: slack, run]**
-     - **[to be filled: slack, run]**
+     - +376.2 ps (``taken_q[5]`` to ``taken_q[10]``)
+     - not measured
    * - Order bits and gate flags, into ``before_q`` and ``candidate_q``
-     - **[to be filled: slack, run]**
-     - **[to be filled: slack, run]**
+     - +218.2 ps (``before_q[11]``)
+     - not measured
    * - Worst path ending in ``u_assoc``
-     - **[to be filled: slack, endpoint, run]**
-     - **[to be filled: slack, endpoint, run]**
+     - +38.0 ps (``u_assoc/track_delay[1]``)
+     - not measured

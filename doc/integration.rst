@@ -292,18 +292,18 @@ other cells take their power from the sustained workload, at the typical corner.
      - Earlier run
    * - VDD
      - 3%
-     - *final run*
-     - *final run*
+     - 1.38%
+     - passed (ir check)
      - 1.57%
    * - VSS
      - 3%
-     - *final run*
-     - *final run*
+     - 1.98%
+     - passed (ir check)
      - 2.00%
    * - left for the chip, VDD and VSS
      -
-     - *final run*
-     - *final run*
+     - 1.62%, 1.02%
+     - not measured
      - 1.43%, 1.00%
 
 The earlier figures come from the run record *Rebuilt grid and scan output buffers at 12 tracks* in ``runs/``. That
@@ -412,38 +412,38 @@ that run's record in ``runs/``. The earlier figures are from the run record *Reb
      - Revision B
      - Earlier run
    * - Commit of the views (``chest_source.txt``)
-     - *final run*
-     - *final run*
+     - 5a5cf24 with uncommitted document changes; a database of the same content as the signed-off one, not that file
+     - not built
      -
    * - Sign-off run record
-     - *final run*
-     - *final run*
+     - Hold closure of revision A by Vt swap (release run, 71341db)
+     - Revision B ECO, final run (not signed off)
      -
    * - Setup slack, mode func, slow
-     - *final run*
-     - *final run*
+     - +12.7 ps
+     - passed
      - +16.5 ps
    * - Hold slack, mode func, fast
-     - *final run*
-     - *final run*
+     - +4.9 ps (+3.4 ps at slow)
+     - -14.6 ps on 1 endpoint
      - -1.6 ps on 4 endpoints
    * - Setup slack, mode shift, slow
-     - *final run*
-     - *final run*
+     - +567 ps
+     - passed
      - not recorded
    * - Hold slack, mode shift, fast
-     - *final run*
-     - *final run*
+     - +4.9 ps
+     - -14.6 ps on 1 endpoint
      - not recorded
    * - Static IR drop, VDD and VSS
-     - *final run*
-     - *final run*
+     - 1.38%, 1.98%
+     - passed (ir check)
      - 1.57%, 2.00%
    * - Power in the sustained workload
-     - *final run*
-     - *final run*
+     - 162.3 mW
+     - passed (power check)
      - 162.9 mW
    * - Register clock insertion delay, slow and fast
-     - *final run*
-     - *final run*
+     - 312 to 404 ps, 182 to 268 ps (own checks)
+     - not measured
      - 368 to 457 ps, 188 to 255 ps

@@ -87,4 +87,56 @@ paths had 9.7 ps with the twin), and leaves its one scan input at +4.9 ps of hol
 Release run
 -----------
 
-*Filled in from the clean run below.*
+``make signoff`` from a clean clone of commit 71341db with ``build/`` empty, at ``NUM_CORES`` = 8, started 16:41 and
+reached the sign-off verdict at 19:51 (3 h 10 min; detailed routing took 1 h 43 min, 45.6 GB peak, slowed by
+revision B's runs beside it). Its routed database holds the same cells, places, connections and wire lengths as the
+4b29996 run, and its hold ECO wrote the same report of 58 swaps. ``make signoff-own`` then passed, 6 of 6. The make
+was stopped there, before ``signoff-b``, whose routing scheme that commit did not yet have::
+
+    SIGNOFF PASS chest: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks: 6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run 4b29996
+     - Release run 71341db
+   * - Setup in func at SS
+     - +12.7 ps
+     - +12.7 ps
+   * - Hold at SS, TT and FF (both modes)
+     - -3.5 ps at FF (5 endpoints), -2.1 ps at TT
+     - +3.4, +5.4 and +4.9 ps
+   * - DRC markers, LVS
+     - 0, pass
+     - 0, pass
+   * - IR drop, VDD and VSS
+     - 1.38%, 1.98%
+     - 1.38%, 1.98%
+   * - Data-net slew at SS, clock-pin slew at TT
+     - 270 ps, 42.7 ps
+     - 270 ps, 42.7 ps
+   * - Port register skew at SS
+     - 38.7 ps
+     - 38.7 ps
+   * - Power in the workload
+     - 162.3 mW
+     - 162.3 mW
+   * - SLVT share, RVT flops
+     - not run
+     - 9.9%, 58 (own checks)
+   * - clk_core insertion delay at SS
+     - not run
+     - mean 353.7 ps, 311.9 to 404.2 (own checks)
+
+The lock check is not applicable in a checkout outside the project's own folder. ``runs/chest_paths.txt`` and
+``runs/chest_layout.png`` come from this run (``make paths``, ``make flow-picture`` on the closed database).
+
+Not checked
+-----------
+
+- The hand-off views of revision A were built (``make handoff``, 12 min) from the hold ECO's result on the 4b29996
+  database, which matches the release database in cells, masters, places, connections and wire lengths but is not
+  the same file. They were not rebuilt from the release database.
+- ``signoff-b`` of the same ``make signoff`` was not run; revision B is recorded in :doc:`revb_eco`.

@@ -93,4 +93,13 @@ macros. The record of each run names its RTL.
      - 0 router markers, 0 DRC markers
      - 31,529
 
+   * - :doc:`closure_hold_eco`
+     - GDS from a clean checkout with the hold ECO (Vt swap), whole sign-off run in both modes
+     - +12.7 (func, sign-off at SS)
+     - 0
+     - +4.9; +3.4 at SS (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 31,529
+
 Other records: :doc:`assoc_claim_trace`, :doc:`revb_eco`, :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

@@ -14,10 +14,11 @@ latest occasion. The change is a script on revision A's routed database, ``make 
    the nets, and every assignment of the cone's free variables (at most 24) then decides the function exactly, or
    sends the assignments that the chosen nets cannot tell apart back to the choice. Where that fails, the new
    netlist's cone is copied, cut where a database net has the same signature.
-#. ``revb-route`` runs ``flow/eco_revb.tcl`` on ``REVB_START`` (default revision A's
-   ``build/flow/results/asap7/chest/base/6_final.odb``): it adds the cells, stitches the new flop, sweeps dead gates,
-   legalizes the new cells with every start cell locked, routes the nets whose pins changed and fills, and writes
-   ``6_1_fill.odb`` of the flow variant ``eco``.
+#. ``revb-route`` runs ``flow/eco_revb.tcl`` on ``REVB_START`` (revision A's closed database,
+   ``build/flow/results/asap7/chest/closure/6_final.odb``): it adds the cells, stitches the new flop, sweeps dead
+   gates and legalizes the new cells with every start cell locked. ``flow/eco_route_held.tcl`` then routes the
+   touched nets in a scratch database with every other net held, in rounds, and ``flow/eco_revb_wires.tcl`` copies
+   their wiring back, fills, and writes ``6_1_fill.odb`` of the flow variant ``eco``.
 #. ``revb-finish`` runs the flow's ``do-6_report do-gds`` on that variant, and ``revb-check`` runs
    ``scripts/check_revb_flop.py``.
 
@@ -91,12 +92,34 @@ Routing
 -------
 
 A plain ``detailed_route`` on the routed database reroutes the whole design. A trial at 4 threads passed 12.8 GB in
-its first iteration and was stopped. The stage therefore holds every untouched signal net as a special net with its
-wiring copied to special wires, so only the touched nets are routed; a trial with 20 nets took 3.5 minutes and
-5.7 GB with no violation. With the patch the router converges to about 50 violations by its seventh iteration,
-and its stubborn-tile passes then passed 14 GB three times (343-cell patch, 93-cell patch and final), where a watchdog
-of our own stopped them. The stage now stops the router after iteration 6, releases the held nets that the remaining
-violations name, and routes again, for at most three rounds.
+its first iteration and was stopped. On the clean run's database a whole-block route after an incremental global
+route stopped twice with DRT-1231 on an untouched pin and then ran as a full reroute (22,166 markers after its first
+pass, as many as the flow's own route), and was stopped.
+
+Holding every untouched signal net as a special net, its wiring copied to special wires, lets the router route only
+the touched nets. Done in the routed database itself, the router crashed writing pin access points back (signal 11,
+three times). The stage now does it in a scratch database read from the placed patch's DEF
+(``flow/eco_route_held.tcl``), and copies the routed nets' wiring back into the placed database through the scratch
+database's DEF (``flow/eco_wires.tcl``, ``flow/eco_revb_wires.tcl``). The copy encodes each path as the DEF reader
+would; on 1,409 nets of revision A, 114 of them with non-default rules, it gave wires whose ops equal the
+originals'.
+
+On the development start (revision A with the hold ECO's first version, ``build/hold_test``):
+
+- One session, 20 router iterations: 281 nets, 48 violations left (35 shorts on M2 between new nets and held nets
+  in the association region), 26 held nets named. A second global route in the same session left the released
+  nets' guides unconnected (DRT-0218), so each round is now a session of its own from the same DEF.
+- The next round, with those nets released (and, by a slip in seeding the list by hand, VSS, which made it stop on
+  an unrouted special net), came to 1 violation and named one more held net. The round after routed 308 nets with
+  0 violations after 10 iterations, in 9 min 16 s at 8 threads and 14.6 GB. The wiring of the 308 nets was copied,
+  the gaps filled, and the final report and GDS written (15 min for the last round onwards).
+
+The router does not check a held net against anything, since it takes it as fixed. A sign-off run on that patch
+(``build/signoff/revb_dev``, stopped after equiv to leave memory to revision A's clean run) failed LVS on two
+shorts: held wiring on M1 to M2 over the new flop and a new cell shorted into them. The stage now also routes every
+held net whose wiring lies over a new cell on a layer that the cell draws on; on that patch these are 5 nets, the
+four that LVS named among them. That run otherwise passed placement, size, structure, grid, design, frozen and
+equiv.
 
 Checks
 ------
@@ -125,19 +148,88 @@ The goals that need bench or placement figures were not run in that selection; `
 
     check_revb_flop: FAIL no register u_regs/u_core.cfg_narrow_missed in build/revb_eco/start/6_final.odb
 
+Final run
+---------
+
+On revision A's closed database, with the committed scripts of commit 5a5cf24. The start is the closed database of
+the hold ECO's final version on the routed database of commit 4b29996 (``build/hold_test2``); the clean run of
+revision A at commit 71341db rebuilt a database with the same cells, masters, places, connections and wire lengths on
+every net, and its hold ECO swapped the same 58 flops (compared by a script of OpenDB reads, not committed). Revision B
+was synthesized by ``make revb-patch`` (6 min 47 s, with the cone search), placed by ``flow/eco_revb.tcl`` and routed
+in three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Violations left
+     - Held nets named
+     - Time
+   * - 1
+     - 286 (281 touched, 5 held nets over new cells)
+     - 37
+     - 23
+     - 19 min, beside revision A's detailed route
+   * - 2
+     - 309
+     - 1
+     - 1
+     - 13 min
+   * - 3
+     - 310
+     - 0
+     -
+     - 11 min, 11.6 GB peak
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final
+   * - cells added
+     - 151 (145 under u_assoc, 6 under u_regs)
+   * - cells removed (dead gates)
+     - 11
+   * - nets whose pins changed
+     - 281
+   * - nets rerouted
+     - 310 (24 of them released from hold)
+   * - fill cells cleared for legalization
+     - 2,387, refilled after routing
+
+``scripts/check_revb_flop.py`` on the result::
+
+    check_revb_flop: u_regs/u_core.cfg_narrow_missed$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) clocked by leaf clknet_1_0__leaf_u_regs/u_core.assoc_ctrl_clock, 3 sinks, gate u_regs/u_core.u_assoc_ctrl_gate.u_icg through 2 buffers
+    check_revb_flop: the leaf had 2 sinks in the start database
+    check_revb_flop: scan chain 7, flop 1100 of 1178, after u_regs/u_core.cfg_gate[1]$_SDFF_PN1_; gate width registers on it: 4
+    check_revb_flop: PASS
+
+Sign-off
+--------
+
+``signoff run signoff/chest_revb.toml -j 6 --out build/signoff/revb`` with ``revb_flow``, ``revb_layout`` and
+``revb_start`` naming this run, started 19:48. At release, 20:19, it had passed lock, placement, size, structure,
+grid, bench, equiv, design, crossings, frozen, coverage, electrical, parasitics, corners, lvs, exceptions,
+constrained, clocks, sdc, macros, power and ir, and failed slack; drc, routing, gatesim, rtl, mutants, faults and
+goals had not reported, and the run was stopped at release. So revision B is not signed off. The slack failure::
+
+    fail hold/func/FF: -0.014584 ns (at least 0), u_regs/u_core.cfg_narrow_missed$_SDFF_PN0_/QN to u_regs/u_core.occasion_count[5]$_SDFFE_PN0P_/SI; 1 of 37086 endpoints miss
+    fail hold/func/TT: -0.002068 ns (at least 0), the same path
+
+and the same in mode shift. Setup passed at every corner in both modes. The new flop's output runs straight into the
+scan input of the flop after it in the chain, over a short new wire, the same class as revision A's last hold misses,
+but by more than one RVT swap gives (about 10 ps).
+
 Open
 ----
 
-- The final route (``make revb-route`` at 3 threads) reached the end of router iteration 6 with 53 violations, 29 of
-  them shorts, nearly all between a new net and a held net in the association region, such as
-  ``u_assoc/_04650_`` and ``u_assoc/eco_revb_net_98``. OpenROAD then stopped with signal 11 before the stage's
-  report of the round, so the release of those held nets and the second round never ran. The 20-net trial, which
-  added no cell, did not crash. The hold ECO on revision A met the same crash when the router wrote access points of
-  a master that the block did not hold before, and the patch maps to LVT cells such as ``AO32x1_ASAP7_75t_L`` that
-  may be new to it; mapping the patch only to masters already in the start database is the next thing to try.
-- So the routed revision B database, its final report, GDS and the checks on it (placement, routing, timing,
-  electrical, drc, lvs, ir) were not reached, and ``make revb`` does not yet complete.
-- Slack before is revision A's sign-off on the old start database: setup +16.5 ps at SS and hold -1.6 ps at FF
-  (func). Slack after was not measured.
-- ``check_revb_flop.py`` has not yet run on a revision B database.
-- The sign-off configuration gives no ``[power]`` feed points, so ir is not set up for revision B.
+- Hold on the new flop's scan link, -14.6 ps at FF. The patch makes that scan net itself, so a delay cell on it in
+  ``flow/eco_revb.tcl``, placed beside the next flop and routed with the other touched nets, is the fix; it was not
+  made in time for release.
+- The rest of revision B's sign-off run (drc, routing, gatesim, rtl, mutants, faults, goals) and ``make signoff-own``
+  on revision B did not run to the end.
+- Revision B's hand-off views (``make handoff-revb``) are not built, and its routed association loop slack is not
+  measured.
+- ``make signoff-b`` has not run from a clean checkout; the run above used the commands of ``make revb`` from commit
+  5a5cf24 (``make -n``), on a start database of the same content as the signed-off one.
