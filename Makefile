@@ -88,6 +88,8 @@ ci-early:
 # database, then the same for revision B on top of it. Hours long, so it stays out of CI. SIGNOFF_ARGS can add
 # --record.
 FINAL_DB = $(CLOSURE_RESULTS)/6_final.odb
+FINAL_SPEF = $(CLOSURE_RESULTS)/6_final.spef
+HOLD_ECO_CELLS = $(FLOW_WORK)/reports/asap7/chest/closure/eco_hold_cells.txt
 SIGNOFF_OUT = build/signoff/chest
 OWN_CHECKS = own-floorplan own-pins own-vt own-targets own-scan own-reset
 
@@ -101,6 +103,7 @@ signoff-a: flow-finish
 signoff-b:
 	$(MAKE) --no-print-directory revb
 	$(MAKE) --no-print-directory revb-signoff
+	$(MAKE) --no-print-directory revb-own
 
 signoff-run:
 	$(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
@@ -128,10 +131,10 @@ pin-order:
 	openroad -python -exit -no_init scripts/pin_order.py $(FINAL_DB) doc/pin_order.txt
 
 own-vt:
-	openroad -python -exit -no_init scripts/check_vt.py $(FINAL_DB) $(FLOW_WORK)/reports/asap7/chest/closure/eco_hold_cells.txt
+	openroad -python -exit -no_init scripts/check_vt.py $(FINAL_DB) $(HOLD_ECO_CELLS)
 
 own-targets:
-	$(PYTHON) scripts/check_targets.py $(FINAL_DB) --spef $(CLOSURE_RESULTS)/6_final.spef
+	$(PYTHON) scripts/check_targets.py $(FINAL_DB) --spef $(FINAL_SPEF)
 
 own-scan:
 	$(PYTHON) scripts/scan_shift.py --odb $(FINAL_DB)
@@ -148,11 +151,12 @@ clean: flow-clean
 
 # Worst endpoints of a whole sign-off run in each mode, and the routed association loop, as an excerpt for runs/
 PATHS_SOURCE ?= the routed database
+PATHS_OUT ?= runs/chest_paths.txt
 paths:
 	mkdir -p build/paths
 	CHEST_MODE=func CHEST_CORNER=SS CHEST_DB=$(abspath $(FINAL_DB)) CHEST_SDC=$(abspath flow/chest.sdc) \
 	  CHEST_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef CHEST_WORK=$(abspath build/paths/liberty) \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) flow/report_assoc_loop.tcl \
 	  >build/paths/assoc_loop.log 2>&1
-	$(PYTHON) scripts/path_excerpts.py $(SIGNOFF_OUT) build/paths/assoc_loop.log runs/chest_paths.txt \
+	$(PYTHON) scripts/path_excerpts.py $(SIGNOFF_OUT) build/paths/assoc_loop.log $(PATHS_OUT) \
 	  --source '$(PATHS_SOURCE)'

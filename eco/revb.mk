@@ -41,7 +41,7 @@ REVB_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(REVB_FLOW_ARGS)
 REVB_SIGNOFF_OUT = build/signoff/revb
 
-.PHONY: revb revb-synth revb-patch revb-route revb-finish revb-check revb-signoff
+.PHONY: revb revb-synth revb-patch revb-route revb-finish revb-check revb-signoff revb-own revb-paths
 
 revb: revb-finish revb-check
 
@@ -85,3 +85,13 @@ revb-check:
 revb-signoff:
 	signoff run signoff/chest_revb.toml -j $(NUM_CORES) --out $(REVB_SIGNOFF_OUT) -D revb_start=$(REVB_START) \
 	  $(SIGNOFF_ARGS)
+
+# The project's own checks on revision B's database. It keeps revision A's RVT flops, which the hold ECO's report
+# names.
+revb-own:
+	$(MAKE) --no-print-directory signoff-own FINAL_DB=$(REVB_RESULTS)/6_final.odb FINAL_SPEF=$(REVB_RESULTS)/6_final.spef
+
+# Worst paths of revision B's sign-off run and its routed association loop
+revb-paths:
+	$(MAKE) --no-print-directory paths FINAL_DB=$(REVB_RESULTS)/6_final.odb SIGNOFF_OUT=$(REVB_SIGNOFF_OUT) \
+	  PATHS_OUT=runs/chest_revb_paths.txt PATHS_SOURCE='the routed database of revision B'

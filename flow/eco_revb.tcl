@@ -133,6 +133,7 @@ foreach entry $eco_cells {
 }
 
 # STITCHING
+set scan_links {}
 foreach entry $flops {
   lassign $entry inst gate_net
   set leaf [lindex [gate_leaves $gate_net] 0]
@@ -160,6 +161,7 @@ foreach entry $flops {
   [$inst findITerm SI] connect $chain_in
   touch $chain_in
   $successor connect [[$inst findITerm QN] getNet]
+  lappend scan_links [list $inst $successor]
   utl::report "eco_revb: [$inst getName] on leaf [$leaf_net getName] of [lindex $leaf 0] sinks, after\
     [$neighbour getName] and before [[$successor getInst] getName] in its scan chain"
   dict set flop_place [$inst getName] $neighbour
@@ -214,11 +216,73 @@ while {[llength $swept_nets]} {
   }
   odb::dbNet_destroy $net
 }
+
+# SCAN LINK HOLD
+# A new flop joins its chain after the delay cells that held revision A's link to the next register, which then
+# reaches a register on another leaf straight from the new flop: on the first routed patch that link missed hold by
+# 14.6 ps at FF. So the link is timed here, mode flow at the fast corner, on the start's extracted parasitics
+# (6_final.spef beside it). The new nets have none, so they read as wires without delay, which underestimates the
+# data path and so errs on the safe side for hold. Delay buffers go in ahead of the next register's scan input
+# until the link holds scan_hold_margin ps, the margin that the flow's hold repair keeps.
+set scan_hold_margin 10.0
+set delay_master_name BUFx2_ASAP7_75t_L
+set delay_place {}
+if {[llength $scan_links]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join [file dirname $start] 6_final.spef]
+  }
+}
+
+proc link_hold_slack {pin_name} {
+  set slack ""
+  foreach path [find_timing_paths -path_delay min -corner fast -to [get_pins $pin_name]] {
+    set path_slack [get_property $path slack]
+    if {$slack eq "" || $path_slack < $slack} {
+      set slack $path_slack
+    }
+  }
+  if {$slack eq ""} {
+    error "eco_revb: no hold path ends at $pin_name"
+  }
+  return $slack
+}
+
+foreach link $scan_links {
+  lassign $link flop successor
+  set successor_inst [$successor getInst]
+  set pin_name "[$successor_inst getName]/[[$successor getMTerm] getName]"
+  set base [regsub {\$.*$} [$flop getName] {}]
+  set before [link_hold_slack $pin_name]
+  set slack $before
+  set count 0
+  while {$slack < $scan_hold_margin} {
+    if {$count >= 8} {
+      error "eco_revb: $pin_name still holds only $slack ps after $count delay buffers"
+    }
+    set name ${base}_scan_delay$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master_name] $name]
+    set link_net [$successor getNet]
+    set delayed [odb::dbNet_create $block ${name}_y]
+    $successor disconnect
+    [$buffer findITerm A] connect $link_net
+    [$buffer findITerm Y] connect $delayed
+    $successor connect $delayed
+    touch $link_net
+    touch $delayed
+    dict set added_cells $name $buffer
+    dict set delay_place $name $successor_inst
+    incr count
+    set slack [link_hold_slack $pin_name]
+  }
+  utl::report [format "eco_revb: scan link %s to %s holds %.1f ps at the fast corner, %.1f ps after %d %s" \
+    [$flop getName] $pin_name $before $slack $count $delay_master_name]
+}
 utl::report "eco_revb: [dict size $added_cells] cells added, [llength $removed_cells] removed"
 
 # PLACEMENT
 # A new cell starts at the centre of the cells it connects to, inside the association region if it belongs to the
-# unit, and a new flop beside the register after which it joined the chain. Fill is cleared only around these
+# unit, a new flop beside the register after which it joined the chain, and a delay buffer of its scan link beside
+# the register that the link reaches. Fill is cleared only around these
 # points, and every other cell is locked while the legalizer runs.
 set group [$block findGroup assoc_group]
 set fence [lindex [[$block findRegion assoc_region] getBoundaries] 0]
@@ -235,6 +299,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {[dict exists $targets $name]} continue
     if {[dict exists $flop_place $name]} {
       dict set targets $name [centre [dict get $flop_place $name]]
+      continue
+    }
+    if {[dict exists $delay_place $name]} {
+      dict set targets $name [centre [dict get $delay_place $name]]
       continue
     }
     set points {}

@@ -145,7 +145,7 @@ layers = ["V7", "M8", "V8", "M9"]
 except = ["u_regs/u_core.cfg_narrow_missed*", "u_assoc._09686_", "u_assoc._09688_", "u_assoc._09690_",
   "u_assoc._09696_", "u_assoc._09708_", "u_assoc._09715_", "u_assoc._09716_", "u_assoc._09717_", "u_assoc._09718_",
   "u_assoc._09719_", "u_assoc._09720_"]
-reason = "u_regs/u_core.cfg_narrow_missed is the one new flop, the narrow gate enable, a new sink on its clock gate's leaf; the u_assoc gates are the old gate-flag logic that the ECO swept once nothing read it (eco_revb_cells.txt of the run lists them)"
+reason = "u_regs/u_core.cfg_narrow_missed is the one new flop, the narrow gate enable, a new sink on its clock gate's leaf, and u_regs/u_core.cfg_narrow_missed_scan_delay* are the delay buffers that its scan link to the next register of the chain needs for hold; the u_assoc gates are the old gate-flag logic that the ECO swept once nothing read it (eco_revb_cells.txt of the run lists them)"
 
 # ECO SIZE
 # The requirements allow 250 cells added or moved.
