@@ -8,7 +8,7 @@ HANDOFF_CONFIG_a = signoff/chest.toml
 HANDOFF_CONFIG_b = signoff/chest_revb.toml
 HANDOFF_CONFIG ?= $(HANDOFF_CONFIG_$(HANDOFF_REVISION))
 
-signoff_file = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("files", {}).get(sys.argv[2], ""))' $(HANDOFF_CONFIG) $(1))
+signoff_file = $(shell $(PYTHON) -c 'import string, sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); print(string.Template(config.get("files", {}).get(sys.argv[2], "")).substitute(config.get("vars", {})))' $(HANDOFF_CONFIG) $(1))
 ifeq ($(origin HANDOFF_DB),undefined)
 HANDOFF_DB := $(call signoff_file,odb)
 HANDOFF_GDS ?= $(call signoff_file,gds)
