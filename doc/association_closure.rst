@@ -185,9 +185,11 @@ association is not proved against it.
 Routed slack
 ------------
 
-The slacks below are the worst setup slack at SS with extracted parasitics, from revision A's release sign-off run
-(commit 71341db; the claim loop by ``make paths``, the others from that run's timing facts). Revision B's run was
-stopped before these were taken.
+The slacks below are the worst setup slack at SS with extracted parasitics, from the release sign-off runs of both
+revisions in one checkout (revision A by ``make signoff-a`` at commit ee476ce, revision B by ``make signoff-b`` at
+commit 2f90eb4). The claim loop comes from ``make paths`` and ``make revb-paths``, the others from the endpoint
+slacks of each run's timing in mode func at SS. Revision B's run is not signed off, because of spacing markers
+between rerouted and held nets, but its timing passed.
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +199,17 @@ stopped before these were taken.
      - Revision B, routed slack at SS
    * - Claim loop, ``taken_q`` to ``taken_q``
      - +376.2 ps (``taken_q[5]`` to ``taken_q[10]``)
-     - not measured
-   * - Order bits and gate flags, into ``before_q`` and ``candidate_q``
+     - +374.1 ps (``taken_q[5]`` to ``taken_q[10]``)
+   * - Gate flags, into ``candidate_q``
+     - +262.7 ps (``candidate_q[5]``)
+     - +107.9 ps (``candidate_q[3]``, from ``bin_ahead_q[0]``)
+   * - Order bits, into ``before_q``
      - +218.2 ps (``before_q[11]``)
-     - not measured
+     - +103.5 ps (``before_q[34]``, from ``bin_ahead_q[0]``)
    * - Worst path ending in ``u_assoc``
      - +38.0 ps (``u_assoc/track_delay[1]``)
-     - not measured
+     - +38.4 ps (``u_assoc/track_delay[1]``)
+
+In revision B the worst paths into the gate flags and the order bits both start at ``bin_ahead_q[0]``, and the gate
+flags' path runs through the patch's cells. They lose 155 and 115 ps of slack and keep more than 100 ps. The claim
+loop changes by 2.1 ps.

@@ -293,22 +293,22 @@ other cells take their power from the sustained workload, at the typical corner.
    * - VDD
      - 3%
      - 1.38%
-     - passed (ir check)
+     - within 1.98% (ir check passed)
      - 1.57%
    * - VSS
      - 3%
      - 1.98%
-     - passed (ir check)
+     - 1.98%
      - 2.00%
    * - left for the chip, VDD and VSS
      -
      - 1.62%, 1.02%
-     - not measured
+     - at least 1.02% on either rail
      - 1.43%, 1.00%
 
 The earlier figures come from the run record *Rebuilt grid and scan output buffers at 12 tracks* in ``runs/``. That
 grid had M7 straps of 1.9 um, which broke the deck's maximum width. The grid above has M7 straps of 0.608 um at three
-times the density instead, so the final figures will differ.
+times the density instead. Revision B keeps revision A's grid and differs from it by 156 cells.
 
 Hand-off views
 --------------
@@ -400,9 +400,9 @@ when the pin order differs from the frozen one.
 Figures from the final runs
 ---------------------------
 
-Cells marked *final run* are filled in from the sign-off run of the database that is handed over, with the name of
-that run's record in ``runs/``. The earlier figures are from the run record *Rebuilt grid and scan output buffers at
-12 tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* at global routing.
+The revision A and B columns come from the sign-off runs of the databases that are handed over, both in one clean
+checkout on one machine. The earlier figures are from the run record *Rebuilt grid and scan output buffers at 12
+tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -412,38 +412,38 @@ that run's record in ``runs/``. The earlier figures are from the run record *Reb
      - Revision B
      - Earlier run
    * - Commit of the views (``chest_source.txt``)
-     - 5a5cf24 with uncommitted document changes; a database of the same content as the signed-off one, not that file
-     - not built
+     - 2f90eb4, from the database of ``make signoff-a`` at ee476ce
+     - 5bf385d, from the database of ``make signoff-b`` at 2f90eb4
      -
-   * - Sign-off run record
-     - Hold closure of revision A by Vt swap (release run, 71341db)
-     - Revision B ECO, final run (not signed off)
+   * - Sign-off verdict and run record
+     - SIGNOFF PASS; Hold closure of revision A by Vt swap (second release run)
+     - SIGNOFF FAIL on routing, drc and record; Revision B ECO on revision A's routed database (release run)
      -
    * - Setup slack, mode func, slow
      - +12.7 ps
-     - passed
+     - +13.0 ps
      - +16.5 ps
    * - Hold slack, mode func, fast
      - +4.9 ps (+3.4 ps at slow)
-     - -14.6 ps on 1 endpoint
+     - +2.6 ps (+1.8 ps at slow)
      - -1.6 ps on 4 endpoints
    * - Setup slack, mode shift, slow
      - +567 ps
-     - passed
+     - +557 ps
      - not recorded
    * - Hold slack, mode shift, fast
      - +4.9 ps
-     - -14.6 ps on 1 endpoint
+     - +2.6 ps
      - not recorded
    * - Static IR drop, VDD and VSS
      - 1.38%, 1.98%
-     - passed (ir check)
+     - 1.98% on the worse rail
      - 1.57%, 2.00%
    * - Power in the sustained workload
      - 162.3 mW
-     - passed (power check)
+     - 162.3 mW
      - 162.9 mW
    * - Register clock insertion delay, slow and fast
      - 312 to 404 ps, 182 to 268 ps (own checks)
-     - not measured
+     - 312 to 405 ps, 182 to 269 ps (own checks)
      - 368 to 457 ps, 188 to 255 ps

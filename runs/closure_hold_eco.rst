@@ -133,10 +133,26 @@ was stopped there, before ``signoff-b``, whose routing scheme that commit did no
 The lock check is not applicable in a checkout outside the project's own folder. ``runs/chest_paths.txt`` and
 ``runs/chest_layout.png`` come from this run (``make paths``, ``make flow-picture`` on the closed database).
 
+Second release run
+------------------
+
+The build machine was replaced after the first release run, so nothing of it was left. ``make signoff-a`` from a
+clean clone of commit ee476ce with ``build/`` empty, at ``NUM_CORES`` = 8, started 20:46 and ended with the own
+checks at 23:54 (3 h 07 min). Detailed routing took 1 h 34 min at 45.6 GB peak, with nothing else running. Every
+sign-off figure and own-check figure equals the first release run's, in the table above::
+
+    eco_hold: 58 flops swapped to RVT, 12 kept, 12 inputs within the margin after, 0 from registers below zero
+    SIGNOFF PASS chest: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks: 6 passed, 0 failed
+
+The same checkout then ran revision B (:doc:`revb_eco`) and ``make handoff`` on this database (10 min), which wrote
+revision A's views with ``chest_source.txt`` naming commit 2f90eb4, a clean tree, and the SHA-256 of this run's
+``6_final.odb`` and ``6_final.gds``. ``make paths`` on this run wrote the same worst paths and association loop as
+``runs/chest_paths.txt``.
+
 Not checked
 -----------
 
-- The hand-off views of revision A were built (``make handoff``, 12 min) from the hold ECO's result on the 4b29996
-  database, which matches the release database in cells, masters, places, connections and wire lengths but is not
-  the same file. They were not rebuilt from the release database.
-- ``signoff-b`` of the same ``make signoff`` was not run; revision B is recorded in :doc:`revb_eco`.
+- The lock check is not applicable in a checkout outside the project's own folder, in both release runs.
+- The layout picture ``runs/chest_layout.png`` is from the first release run's database, which has the same cells and
+  places. It was not drawn again.

@@ -16,7 +16,8 @@ latest occasion. The change is a script on revision A's routed database, ``make 
    netlist's cone is copied, cut where a database net has the same signature.
 #. ``revb-route`` runs ``flow/eco_revb.tcl`` on ``REVB_START`` (revision A's closed database,
    ``build/flow/results/asap7/chest/closure/6_final.odb``): it adds the cells, stitches the new flop, sweeps dead
-   gates and legalizes the new cells with every start cell locked. ``flow/eco_route_held.tcl`` then routes the
+   gates, puts delay buffers on the new flop's scan link until it holds 10 ps at FF, and legalizes the new cells with
+   every start cell locked. ``flow/eco_route_held.tcl`` then routes the
    touched nets in a scratch database with every other net held, in rounds, and ``flow/eco_revb_wires.tcl`` copies
    their wiring back, fills, and writes ``6_1_fill.odb`` of the flow variant ``eco``.
 #. ``revb-finish`` runs the flow's ``do-6_report do-gds`` on that variant, and ``revb-check`` runs
@@ -31,7 +32,8 @@ the database of the second whole sign-off run in :doc:`route_signoff_tracks12`).
 synthesized without it: the development runs used ``REVB_FLOW_ARGS="SYNTH_CANONICALIZE_TCL="``. The figures below
 marked *final* come from revision A's run on the narrower M7 grid (flow commit 4b29996), copied to
 ``build/revb_eco/final_start`` and given as ``REVB_START``, with revision B synthesized by ``make revb-synth`` with
-the committed settings. Once that database is the one in ``build/flow``, ``make revb`` needs no ``REVB_START``.
+the committed settings. The release run (below) starts from the database that ``make signoff-a`` signs off in the
+same checkout, with no ``REVB_START``.
 
 Patch
 -----
@@ -148,8 +150,8 @@ The goals that need bench or placement figures were not run in that selection; `
 
     check_revb_flop: FAIL no register u_regs/u_core.cfg_narrow_missed in build/revb_eco/start/6_final.odb
 
-Final run
----------
+First routed patch
+------------------
 
 On revision A's closed database, with the committed scripts of commit 5a5cf24. The start is the closed database of
 the hold ECO's final version on the routed database of commit 4b29996 (``build/hold_test2``); the clean run of
@@ -205,9 +207,6 @@ in three rounds:
     check_revb_flop: scan chain 7, flop 1100 of 1178, after u_regs/u_core.cfg_gate[1]$_SDFF_PN1_; gate width registers on it: 4
     check_revb_flop: PASS
 
-Sign-off
---------
-
 ``signoff run signoff/chest_revb.toml -j 6 --out build/signoff/revb`` with ``revb_flow``, ``revb_layout`` and
 ``revb_start`` naming this run, started 19:48. At release, 20:19, it had passed lock, placement, size, structure,
 grid, bench, equiv, design, crossings, frozen, coverage, electrical, parasitics, corners, lvs, exceptions,
@@ -221,15 +220,131 @@ and the same in mode shift. Setup passed at every corner in both modes. The new 
 scan input of the flop after it in the chain, over a short new wire, the same class as revision A's last hold misses,
 but by more than one RVT swap gives (about 10 ps).
 
+Scan link hold
+--------------
+
+``flow/eco_revb.tcl`` splices the new flop in after the scan input of the register that it follows, that is, after
+the delay buffers that the flow had put on revision A's link from ``cfg_gate[1]`` to ``occasion_count[5]``. Those
+buffers now hold the link between two flops of one leaf, and the new flop reaches ``occasion_count[5]``, on another
+leaf, over a bare wire. The stage now times that link before placement, at the flow's fast corner on the start's
+extracted parasitics (its ``6_final.spef``), and inserts ``BUFx2_ASAP7_75t_L`` cells ahead of the next scan input
+until the link holds 10 ps, the flow's own hold margin. The new nets have no parasitics at that point, so their wire
+delay counts as zero. That underestimates the data path, and the figure errs on the safe side for hold. The buffers
+are named ``u_regs/u_core.cfg_narrow_missed_scan_delay0`` to ``4``, placed beside ``occasion_count[5]``, routed with
+the other touched nets, and excepted in ``[frozen]`` with the flop::
+
+    eco_revb: scan link u_regs/u_core.cfg_narrow_missed$_SDFF_PN0_ to u_regs/u_core.occasion_count\[5\]$_SDFFE_PN0P_/SI holds -34.1 ps at the fast corner, 19.2 ps after 5 BUFx2_ASAP7_75t_L
+    eco_revb: 156 cells added, 11 removed
+
+Release run
+-----------
+
+``make signoff-b`` in the clean checkout in which ``make signoff-a`` had just signed off revision A, after that
+checkout was moved on from commit ee476ce to commit 2f90eb4, which changes only revision B's ECO, its make targets
+and its sign-off configuration. So revision B was synthesized, patched, routed and signed off from committed files
+on the signed-off database, with ``REVB_START`` at its default. A development run of the same commands on the same
+start database, 40 minutes earlier, gave the same cells, rounds and check output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Violations left
+     - Held nets named
+     - Time
+   * - 1
+     - 291 (286 touched, 5 held nets over new cells)
+     - 36
+     - 27
+     - 16 min
+   * - 2
+     - 318
+     - 0
+     -
+     - 12 min, 11.9 GB peak
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First routed patch
+     - Release run
+   * - cells added
+     - 151
+     - 156 (145 under u_assoc, 6 under u_regs, 5 delay buffers)
+   * - cells removed (dead gates)
+     - 11
+     - 11
+   * - nets whose pins changed
+     - 281
+     - 286
+   * - nets rerouted
+     - 310
+     - 318 (27 of them released from hold)
+   * - fill cells cleared for legalization
+     - 2,387
+     - 2,428, refilled after routing
+   * - hold on the new flop's scan link, FF
+     - -14.6 ps
+     - above +5.6 ps, not among the ten worst hold endpoints at FF (``runs/chest_revb_paths.txt``)
+   * - time, synthesis to GDS
+     - not recorded
+     - 43 min
+
+``scripts/check_revb_flop.py`` on the result::
+
+    check_revb_flop: u_regs/u_core.cfg_narrow_missed$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) clocked by leaf clknet_1_0__leaf_u_regs/u_core.assoc_ctrl_clock, 3 sinks, gate u_regs/u_core.u_assoc_ctrl_gate.u_icg through 2 buffers
+    check_revb_flop: the leaf had 2 sinks in the start database
+    check_revb_flop: scan chain 7, flop 1100 of 1178, after u_regs/u_core.cfg_gate[1]$_SDFF_PN1_; gate width registers on it: 4
+    check_revb_flop: PASS
+
+``make signoff-b`` then ran the sign-off command on the result (``build/signoff/revb``). It stopped the make,
+since it failed, so ``make revb-own`` was run on its own afterwards and passed 6 of 6 (scan shift through all 16
+chains, chain 7 now 1,178 flops; four-state reset; Vt mix with the same 58 RVT flops; pins; floorplan; SLVT 9.9% of
+124,970 cells)::
+
+    FAIL  drc          3 of 5 items passed, 2161 s
+            fail rule/M2.S.6: 22 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (168.91, 70.30) in chest, (160.55, 67.83) in chest, (160.63, 69.02) in chest and 19 more; stock blocks have none
+            fail rule/M3.S.6: 36 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (159.72, 71.89) in chest, (163.07, 76.65) in chest, (167.61, 72.76) in chest and 33 more; stock blocks have none
+    FAIL  routing      5 of 9 items passed, 2239 s
+            fail rules/Corner_Spacing/M2: 31 in .../routing/violations.txt: clknet_leaf_318_clk_core_regs and core_rst_n at 116.017 1.827 um, net14098 and u_assoc/net13207 at 168.906 70.299 um, u_assoc/_00114_ and u_assoc/_04321_ at 158.377 70.911 um and 28 more
+            fail rules/Corner_Spacing/M3: 48 in ...
+            fail rules/Corner_Spacing/M4: 1 in ...: u_assoc/_05255_ and u_assoc/eco_revb_net_50 at 165.433 66.132 um
+            fail rules/Lef58EolKeepOut/M4: 3 in ...: u_assoc/_04072_ and u_assoc/_05064_ at 162.291 63.120 um, ...
+    SIGNOFF FAIL chest-revb (not signed off): 27 passed; failed: routing, drc, record; not applicable: lock, antenna, rebuilt, levels
+
+Every other check passed, among them equiv (revision B's RTL against its netlist and the routed database), frozen
+(with the new flop, its five delay buffers and the 11 swept gates excepted), lvs, slack, clocks, electrical, ir, power, gatesim, rtl, mutants, faults and goals
+(``eco_cells`` 156 of 250, ``cells_moved`` 0, ``cells_resized`` 0). The hold figures are +1.8 ps at SS, +5.3 ps at TT
+and +2.6 ps at FF in both modes, and setup +13.0 ps in func at SS. Record failed because ``runs/signoff.csv`` had no
+row for ``chest-revb``. A second run with ``--record`` was started to write one (below).
+
+Each of the 83 router markers lies between one net that the rounds routed and one net that they held, 43 and 40 of
+each order (a script over ``violations.txt`` and ``eco_routed.txt``, not committed). 49 lie within 150 to 175 um
+by 55 to 80 um, around the patch, and 34 elsewhere, along long nets that the patch touched, such as ``core_rst_n``
+and ``net17839``. The DRC markers are the same corner spacings seen by the deck. The round router took the
+held nets as fixed special wiring and reported no corner spacing or end-of-line keep-out against them, so the rounds
+ended at 0 violations. The router's own check, ``drt::check_drc -box`` on a window of 28 x 60 um around the
+association region of the routed database (the development run's, with the same patch), reported 128 markers of
+these kinds in 40 s at 4 threads (10 GB). The two sign-off markers looked up there, at (158.377, 70.911) and
+(150.471, 45.498), are among them. On the whole die it ran
+out of memory at 42.7 GB and was killed. The same window of revision A's signed-off database reports 47 markers,
+40 of them naming one net only, and revision A's sign-off run passed routing and drc with them. Of revision B's 128,
+75 name two nets of which one was routed by the rounds (72 corner spacing, 3 end-of-line keep-out), against 7
+two-net markers in all in revision A. So the check after each round has to judge against revision A's markers, or
+take only the markers between a routed and a held net.
+
 Open
 ----
 
-- Hold on the new flop's scan link, -14.6 ps at FF. The patch makes that scan net itself, so a delay cell on it in
-  ``flow/eco_revb.tcl``, placed beside the next flop and routed with the other touched nets, is the fix; it was not
-  made in time for release.
-- The rest of revision B's sign-off run (drc, routing, gatesim, rtl, mutants, faults, goals) and ``make signoff-own``
-  on revision B did not run to the end.
-- Revision B's hand-off views (``make handoff-revb``) are not built, and its routed association loop slack is not
-  measured.
-- ``make signoff-b`` has not run from a clean checkout; the run above used the commands of ``make revb`` from commit
-  5a5cf24 (``make -n``), on a start database of the same content as the signed-off one.
+- Revision B's routing and drc: 83 and 58 corner and end-of-line spacing markers between rerouted and held nets
+  (pending rows ``chest-revb:routing`` and ``chest-revb:drc``). The fix not yet made is a check after each round:
+  ``drt::check_drc`` in windows around the routed nets, with every held net that shares a marker with a routed net
+  released to the next round, as the rounds already do for the router's own markers. The long touched nets
+  (``core_rst_n`` among them) need windows of their own, since the check does not fit in memory on the
+  whole die.
+- Revision B is not signed off, and its hand-off views come from this database.
+- The split of ``make signoff`` into ``signoff-a`` at ee476ce and ``signoff-b`` at 2f90eb4 in one checkout is not a
+  single ``make signoff`` of one commit. Revision A's RTL, constraints, configuration and flow scripts are the same in
+  both commits, and the Makefile differs only in variables of the own checks and in what ``signoff-b`` runs.

@@ -16,60 +16,69 @@ region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-Release 1.0 hands over revision A and revision B. Revision A is **signed off**: `make signoff` from a clean checkout
-of commit 71341db with `build/` empty ended in SIGNOFF PASS (28 passed, the rest not applicable) 3 h 10 min after it
-started, and `make signoff-own` passed on the same database (6 of 6). Revision B is **not signed off**: its ECO is
-routed with 0 router violations and its sign-off run passed LVS, equivalence, frozen, bench and every timing check
-but hold, which misses by 14.6 ps at FF and 2.1 ps at TT on one path, from the new enable flop to the next flop's scan
-input. Its hand-off views are not built. Revision A's views (`make handoff`) were built from the hold ECO's result on
-the routed database of commit 4b29996, which holds the same cells, masters, places, connections and wire lengths as
-the signed-off database and the same 58 swaps, but is not the same file; `make handoff` on the signed-off database
-was not run.
+Release 1.0 hands over revision A and revision B. Revision A is **signed off**. Revision B is **not signed off**:
+its only misses are 83 router markers and 58 DRC markers of corner-to-corner and end-of-line spacing between nets that
+its ECO rerouted and nets that it held.
+
+Both come from one clean checkout with `build/` empty, on a new build machine. `make signoff-a` ran at commit
+ee476ce and took 3 h 07 min. It ended in SIGNOFF PASS (28 passed, the rest not applicable) and `make signoff-own`
+passed on the same database (6 of 6). The checkout was then moved on to commit 2f90eb4, which changes only revision
+B's ECO, its make targets and its sign-off configuration. `make signoff-b` there rebuilt revision B on that database
+in 43 min to GDS and ran its sign-off command, which ended in SIGNOFF FAIL (27 passed; failed routing, drc and
+record). Make stops there, so `make revb-own` was run next on its own and passed (6 of 6). Record failed only
+because `runs/signoff.csv` had no row for revision B yet. The hand-off views of both revisions were built by `make handoff` and `make handoff-revb` in the
+same checkout, from these databases. Revision B's views come from a database that is not signed off.
 
 RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
 1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
 
-Closed since the previous record: hold, by swapping the 58 flops that launch the tightest hold paths to their
-RVT twins on the routed database (`make flow-hold-eco`, `runs/closure_hold_eco.rst`), and revision B's routing, by
-routing the patch's nets in a scratch database with every other net held (`runs/revb_eco.rst`). Open, in
-`signoff/pending`: the estimator limitations (half-bin error, moved-bin fit, uneven spacing), and revision B's hold miss on the new flop's scan link (`revb_routed`).
+Closed since the previous record: revision B's hold miss on the new flop's scan link, by five delay buffers that the
+ECO inserts until the link holds 10 ps at FF on the start's parasitics (`runs/revb_eco.rst`), and the hand-off of
+both revisions. Open, in `signoff/pending`: the estimator limitations (half-bin error, moved-bin fit, uneven
+spacing) and revision B's spacing markers (`chest-revb:routing`, `chest-revb:drc`). The ECO's router treats the held
+nets as fixed special wiring and does not apply corner spacing against them. The router's own `check_drc`, run on a
+window around the patch, reports markers of the same kinds at the same places in 40 s. It is not yet part of the
+ECO's routing rounds.
 
 ## Targets and measured results
 
-Revision A figures come from `make signoff` started from a clean checkout with `build/` empty, at commit 71341db
-(`runs/closure_hold_eco.rst`); the own-check rows come from `make signoff-own` in the same run. Revision B figures come from its sign-off run on the ECO of commit 5a5cf24 on that database (`runs/revb_eco.rst`);
-that run was stopped at release after the checks named, so a blank is a figure it did not reach.
+Revision A figures come from `make signoff-a` started from a clean checkout of commit ee476ce with `build/` empty
+(`runs/closure_hold_eco.rst`, second release run), and the own-check rows from `make signoff-own` in that run.
+Revision B figures come from `make signoff-b` in the same checkout at commit 2f90eb4 (`runs/revb_eco.rst`, release
+run) and `make revb-own` on its database. The routed association loop is from `make paths` and `make revb-paths` on
+those runs.
 
 | Target | Limit | Revision A | Revision B | Commit, run |
 | --- | --- | --- | --- | --- |
-| Sustained rate, worst cycles per occasion | 4,352 | 4,288 | bench check passed | sign-off bench `+test=workload` |
-| Latency, last input to last output | 5,120 at 12 tracks | 3,851 | bench check passed | sign-off bench `+test=latency` |
-| Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | bench check passed | sign-off bench `+test=same_context` |
+| Sustained rate, worst cycles per occasion | 4,352 | 4,288 | 4,288 | sign-off bench `+test=workload` |
+| Latency, last input to last output | 5,120 at 12 tracks | 3,851 | 3,851 | sign-off bench `+test=latency` |
+| Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 5,356 cycles each | sign-off bench `+test=same_context` |
 | Tracks per context | 12 to 20 | 12 | 12 | RTL 95df7d2 |
-| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +12.7 ps in func, +567 ps in shift | setup items of the slack check passed | sign-off slack check |
-| Hold at SS, TT and FF | slack >= 0 | +3.4 ps at SS, +5.4 at TT, +4.9 at FF, both modes | **-14.6 ps at FF, -2.1 ps at TT** on 1 path (open) | sign-off slack check |
-| Port registers within 5% of the period of their mean arrival | 50.9 ps | 38.7 ps at SS | clocks check passed | sign-off clocks check |
-| Clock slew at the sinks | 60 ps at TT | 42.7 ps | clocks check passed | sign-off clocks check |
+| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +12.7 ps in func, +567 ps in shift | +13.0 ps in func, +557 ps in shift | sign-off slack check |
+| Hold at SS, TT and FF | slack >= 0 | +3.4 ps at SS, +5.4 at TT, +4.9 at FF, both modes | +1.8 ps at SS, +5.3 at TT, +2.6 at FF, both modes | sign-off slack check |
+| Port registers within 5% of the period of their mean arrival | 50.9 ps | 38.7 ps at SS | 38.9 ps at SS | sign-off clocks check |
+| Clock slew at the sinks | 60 ps at TT | 42.7 ps | 42.7 ps | sign-off clocks check |
 | Slew on data nets | 320 ps at SS | 270 ps | electrical check passed | sign-off electrical check |
 | Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | the same (frozen) | sign-off goals; frozen check of revision B |
-| Starting utilization | 56% | 56.0% at the floorplan; 62.5% routed | size and placement checks passed; 151 cells added, 11 removed | `runs/clock_tree_tracks12.rst`; sign-off placement figures |
-| Synthesized cells | about 117,000 planned, ceiling 234,000 (first estimate 50,000) | 115,808 (107,598 without buffers and ties) | size and placement checks passed; 151 cells added, 11 removed | sign-off size check |
-| Cells as placed | corrected estimate 117,000 | 124,825 (1.07 times; 2.5 times the first estimate) | size and placement checks passed; 151 cells added, 11 removed | sign-off placement figures |
-| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers, 347 um on M7 | not reached | sign-off routing check |
-| DRC, LVS, antennas | `signoff` | DRC 0 markers, LVS pass; the kit has no antenna rules | LVS pass; DRC not reached | sign-off drc and lvs checks |
-| Static IR drop per rail | 3% | VDD 1.38%, VSS 1.98% | ir check passed | sign-off ir check |
-| Power in the workload | stated only | 162.3 mW | power check passed | sign-off power check |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | coverage check passed | sign-off coverage check |
-| Mutants caught | sign-off bar | 96.7% | not reached | sign-off mutants check |
-| SLVT share of cells | at most 25% | 9.9% of 124,825 | not run | `make signoff-own` (`scripts/check_targets.py`, `scripts/check_vt.py`) |
-| Flops and clock cells LVT | floorplan rule, RVT only where the hold ECO names a flop | met, 58 flops RVT by the hold ECO | not run | `make signoff-own` (`scripts/check_vt.py`) |
-| Pin sides and order | estimates west, output east, the rest south | met, order as frozen | frozen check passed | `make signoff-own` (`own-pins`, `scripts/check_floorplan.py`) |
-| Register clock insertion delay, clk_core | stated only | mean 353.7 ps at SS (311.9 to 404.2), 218.7 ps at FF | not run | `make signoff-own` (`scripts/check_targets.py`) |
-| Scan shift, 16 chains | every chain shifts | pass, 16 chains | not run | `make signoff-own` (`scripts/scan_shift.py`) |
-| Four-state reset | no control output unknown | pass | not run | `make signoff-own` (`scripts/reset_sim.py`) |
+| Starting utilization | 56% | 56.0% at the floorplan; 62.5% routed | placement check passed | `runs/clock_tree_tracks12.rst`; sign-off placement check |
+| Synthesized cells | about 117,000 planned, ceiling 234,000 (first estimate 50,000) | 115,808 (107,598 without buffers and ties) | 116,050 (107,768) | sign-off size check |
+| Cells as placed | corrected estimate 117,000 | 124,825 (1.07 times; 2.5 times the first estimate) | 124,970 | sign-off placement figures; own checks |
+| ECO cells added and moved | 250 (revision B) | not applicable | 156 added (5 of them delay buffers), 0 moved, 0 resized, 11 removed | sign-off goals and frozen check of revision B |
+| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers | **83 router markers** (corner spacing, end-of-line keep-out) | sign-off routing check |
+| DRC, LVS, antennas | `signoff` | DRC 0 markers, LVS pass; the kit has no antenna rules | **DRC 58 markers** (M2.S.6, M3.S.6), LVS pass | sign-off drc and lvs checks |
+| Static IR drop per rail | 3% | VDD 1.38%, VSS 1.98% | 1.98% on the worse rail | sign-off ir check |
+| Power in the workload | stated only | 162.3 mW | 162.3 mW | sign-off power check |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | 99.8% and 99.3% | sign-off coverage check |
+| Mutants caught | sign-off bar | 96.7% | 96.7%, faults 3 of 3 | sign-off mutants and faults checks |
+| SLVT share of cells | at most 25% | 9.9% of 124,825 | 9.9% of 124,970 | own checks (`scripts/check_targets.py`, `scripts/check_vt.py`) |
+| Flops and clock cells LVT | floorplan rule, RVT only where the hold ECO names a flop | met, 58 flops RVT by the hold ECO | met, the same 58 | own checks (`scripts/check_vt.py`) |
+| Pin sides and order | estimates west, output east, the rest south | met, order as frozen | met, order as frozen | own checks (`own-pins`, `scripts/check_floorplan.py`) |
+| Register clock insertion delay, clk_core | stated only | mean 353.7 ps at SS (311.9 to 404.2), 218.7 ps at FF | mean 354.0 ps at SS (312.0 to 404.6), 218.9 ps at FF | own checks (`scripts/check_targets.py`) |
+| Scan shift, 16 chains | every chain shifts | pass, 16 chains | pass, 16 chains, the new flop in chain 7 | own checks (`scripts/scan_shift.py`), `scripts/check_revb_flop.py` |
+| Four-state reset | no control output unknown | pass | pass | own checks (`scripts/reset_sim.py`) |
 | Association forms equal | proved | proved at 12 tracks, three lemmas, 1 min 38 s | not proved for revision B | `make proof`, `doc/association_closure.rst` |
 | Claim trace against the model | identical, cycle for cycle | identical on the workload, plain and restructured forms | equal to revision A with the bit clear | `make ci-claim-trace`, `runs/assoc_claim_trace.rst` |
-| Routed association loop, setup at SS | slack >= 0 | +376.2 ps | not measured | `make paths`, `runs/chest_paths.txt` |
+| Routed association loop, setup at SS | slack >= 0 | +376.2 ps | +374.1 ps | `make paths`, `runs/chest_paths.txt`; `make revb-paths`, `runs/chest_revb_paths.txt` |
 
 ## Building and testing
 ## Building and testing
@@ -87,8 +96,8 @@ checks, and the sign-off command's early checks on the placed database. It print
 | `make flow-synth`, `flow-floorplan`, `flow-place` | flow stages, databases under `build/flow/results/asap7/chest/base/` |
 | `make flow-ci` | flow through global placement with its checks |
 | `make flow-cts`, `flow-route`, `flow-finish` | clock tree, routing, fill, final report and GDS |
-| `make signoff` | `signoff-a`: revision A to GDS, its hold ECO (Vt swap, `make flow-hold-eco`), `make signoff-run` (the sign-off command, every check) and `make signoff-own` (the project's own checks); then `signoff-b`: the revision B ECO (`make revb`) and its sign-off run |
-| `make revb-rtl`, `revb`, `revb-signoff` | revision B's RTL copy with `eco/chest_revb.patch`, its ECO on revision A's database, its sign-off run |
+| `make signoff` | `signoff-a`: revision A to GDS, its hold ECO (Vt swap, `make flow-hold-eco`), `make signoff-run` (the sign-off command, every check) and `make signoff-own` (the project's own checks); then `signoff-b`: the revision B ECO (`make revb`), its sign-off run and `make revb-own` |
+| `make revb-rtl`, `revb`, `revb-signoff`, `revb-own`, `revb-paths` | revision B's RTL copy with `eco/chest_revb.patch`, its ECO on revision A's database, its sign-off run, the own checks and the worst paths on its database |
 | `make paths` | ten worst setup and hold endpoints per mode of a sign-off run and the routed association loop, into `runs/chest_paths.txt` |
 | `make proof` | the association forms' equivalence proof at 12 tracks |
 | `make handoff`, `handoff-revb` | hand-off views of each revision in `build/handoff/revision_a` or `revision_b`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode, pin order; `doc/integration.rst` is the integration note |
