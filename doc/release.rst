@@ -32,7 +32,7 @@ Revision B
 - ``make signoff-b`` in the same checkout at commit 2f90eb4: 43 min to GDS, then SIGNOFF FAIL with 27 passed, among
   them equivalence with revision B's RTL, frozen, LVS, slack (hold +2.6 ps at FF) and the ECO size goals. Failed:
   routing (83 markers) and drc (58 markers), both corner spacing between a rerouted and a held net, and record, for
-  want of a recorded row. ``make revb-own`` passed (6 of 6).
+  want of a recorded row. A second run with ``--record`` wrote that row and failed only routing and drc. ``make revb-own`` passed (6 of 6).
 - Hand-off views: ``make handoff-revb`` into ``build/handoff/revision_b`` (12 min), from that database, which is not
   signed off.
 

@@ -318,7 +318,10 @@ Every other check passed, among them equiv (revision B's RTL against its netlist
 (with the new flop, its five delay buffers and the 11 swept gates excepted), lvs, slack, clocks, electrical, ir, power, gatesim, rtl, mutants, faults and goals
 (``eco_cells`` 156 of 250, ``cells_moved`` 0, ``cells_resized`` 0). The hold figures are +1.8 ps at SS, +5.3 ps at TT
 and +2.6 ps at FF in both modes, and setup +13.0 ps in func at SS. Record failed because ``runs/signoff.csv`` had no
-row for ``chest-revb``. A second run with ``--record`` was started to write one (below).
+row for ``chest-revb``. A second run on the same database, ``make revb-signoff
+REVB_SIGNOFF_OUT=build/signoff/revb-record SIGNOFF_ARGS=--record`` (37 min), wrote its 19 figures into
+``runs/signoff.csv`` and ended ``SIGNOFF FAIL chest-revb (not signed off): 27 passed; failed: routing, drc``, with the
+same routing and drc items.
 
 Each of the 83 router markers lies between one net that the rounds routed and one net that they held, 43 and 40 of
 each order (a script over ``violations.txt`` and ``eco_routed.txt``, not committed). 49 lie within 150 to 175 um

@@ -17,3 +17,22 @@ chest,setup_slack_ns,0.016453
 chest,synth_cells,117070
 chest,timed_endpoints,74490
 chest,wire_length_um,642356
+chest-revb,bench_latency_cycles,3851
+chest-revb,bench_occasion_cycles,4288
+chest-revb,bench_same_context_cycles,5356
+chest-revb,bench_tracks,12
+chest-revb,cell_area_um2,17533
+chest-revb,core_area_um2,50746.8
+chest-revb,die_area_um2,51738.7
+chest-revb,eco_cells,156
+chest-revb,excepted_endpoints,356
+chest-revb,exceptions,11
+chest-revb,hold_slack_ns,0.001827
+chest-revb,latency_margin_cycles,1269
+chest-revb,max_delays_ns,1
+chest-revb,period_ns,1.01725
+chest-revb,power_mw,162.278
+chest-revb,setup_slack_ns,0.013011
+chest-revb,synth_cells,116050
+chest-revb,timed_endpoints,74362
+chest-revb,wire_length_um,643745

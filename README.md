@@ -20,14 +20,16 @@ Release 1.0 hands over revision A and revision B. Revision A is **signed off**. 
 its only misses are 83 router markers and 58 DRC markers of corner-to-corner and end-of-line spacing between nets that
 its ECO rerouted and nets that it held.
 
-Both come from one clean checkout with `build/` empty, on a new build machine. `make signoff-a` ran at commit
-ee476ce and took 3 h 07 min. It ended in SIGNOFF PASS (28 passed, the rest not applicable) and `make signoff-own`
-passed on the same database (6 of 6). The checkout was then moved on to commit 2f90eb4, which changes only revision
-B's ECO, its make targets and its sign-off configuration. `make signoff-b` there rebuilt revision B on that database
-in 43 min to GDS and ran its sign-off command, which ended in SIGNOFF FAIL (27 passed; failed routing, drc and
-record). Make stops there, so `make revb-own` was run next on its own and passed (6 of 6). Record failed only
-because `runs/signoff.csv` had no row for revision B yet. The hand-off views of both revisions were built by `make handoff` and `make handoff-revb` in the
-same checkout, from these databases. Revision B's views come from a database that is not signed off.
+Both come from one clean checkout with `build/` empty, on a new build machine. `make signoff-a` ran at commit ee476ce
+and took 3 h 07 min. It ended in SIGNOFF PASS (28 passed, the rest not applicable) and `make signoff-own` passed on
+the same database (6 of 6). The checkout was then moved on to commit 2f90eb4, which changes only revision B's ECO, its
+make targets and its sign-off configuration. `make signoff-b` there rebuilt revision B on that database in 43 min to
+GDS and ran its sign-off command, which ended in SIGNOFF FAIL (27 passed; failed routing, drc and record). Make stops
+there, so `make revb-own` was run next on its own and passed (6 of 6). Record failed only because `runs/signoff.csv`
+had no row for revision B yet. A second sign-off run of the same database with `--record` wrote that row, which is
+committed, and gave the same verdict on routing and drc. The hand-off views of both revisions were built by `make
+handoff` and `make handoff-revb` in the same checkout, from these databases. Revision B's views come from a database
+that is not signed off.
 
 RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
 1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
