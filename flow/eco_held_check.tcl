@@ -1,0 +1,127 @@
+# CHECK OF ROUTED NETS AGAINST HELD NETS
+# The router takes a held net as fixed special wiring and does not apply corner spacing or end-of-line keep-out
+# between it and a net that it routes, so a round can end with no violation and still leave such markers, found only
+# once the held nets are regular wiring again (revision B's first release run: 83 at sign-off, every one between a
+# rerouted and a held net). chest_held_markers runs the router's own check_drc, with the held nets back as regular
+# wiring, in windows around the routed nets' shapes: the die is cut into windows of CHEST_ECO_CHECK_WINDOW um
+# (54 x 48 um by default, about 40 s and 12 GB each at 8 threads), and each window that holds routed shapes is
+# checked over those shapes' extent, grown by CHEST_ECO_CHECK_MARGIN um. It returns a dict of the held nets that
+# share a marker with a routed net, each with its marker count, and writes every window's report to DIR.
+# A marker between a routed net and a supply net cannot be mended by releasing a net; those are counted in the
+# global chest_held_supply_markers and listed in the log.
+
+# Bounding boxes, in database units, of each wire and via shape of NET's regular wiring
+proc chest_wire_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $boxes }
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set path_itr [odb::new_dbWirePathItr]
+  odb::dbWirePathItr_begin $path_itr $wire
+  while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Windows to check: the extent of the routed nets' shapes, grown by the margin, within each window of the die grid
+proc chest_check_windows {block routed_nets} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [split [expr {[info exists ::env(CHEST_ECO_CHECK_WINDOW)] ? $::env(CHEST_ECO_CHECK_WINDOW) : "54x48"}] x] \
+    width height
+  set width [expr {int($width * $dbu)}]
+  set height [expr {int($height * $dbu)}]
+  set margin [expr {int(([info exists ::env(CHEST_ECO_CHECK_MARGIN)] ? $::env(CHEST_ECO_CHECK_MARGIN) : 1.0) * $dbu)}]
+  set die [$block getDieArea]
+  set extents {}
+  foreach net $routed_nets {
+    foreach box [chest_wire_boxes $net] {
+      lassign $box x0 y0 x1 y1
+      set x0 [expr {max([$die xMin], $x0 - $margin)}]
+      set y0 [expr {max([$die yMin], $y0 - $margin)}]
+      set x1 [expr {min([$die xMax], $x1 + $margin)}]
+      set y1 [expr {min([$die yMax], $y1 + $margin)}]
+      for {set wx [expr {$x0 / $width}]} {$wx <= $x1 / $width} {incr wx} {
+        for {set wy [expr {$y0 / $height}]} {$wy <= $y1 / $height} {incr wy} {
+          # The part of the grown shape inside this window
+          set cx0 [expr {max($x0, $wx * $width)}]
+          set cy0 [expr {max($y0, $wy * $height)}]
+          set cx1 [expr {min($x1, ($wx + 1) * $width)}]
+          set cy1 [expr {min($y1, ($wy + 1) * $height)}]
+          if {$cx0 > $cx1 || $cy0 > $cy1} continue
+          set key "$wx,$wy"
+          if {[dict exists $extents $key]} {
+            lassign [dict get $extents $key] ex0 ey0 ex1 ey1
+            dict set extents $key [list [expr {min($ex0, $cx0)}] [expr {min($ey0, $cy0)}] \
+              [expr {max($ex1, $cx1)}] [expr {max($ey1, $cy1)}]]
+          } else {
+            dict set extents $key [list $cx0 $cy0 $cx1 $cy1]
+          }
+        }
+      }
+    }
+  }
+  return [lmap key [lsort -dictionary [dict keys $extents]] { dict get $extents $key }]
+}
+
+# ROUTED_NAMES: dict of the routed nets' names. Every other net with regular wiring counts as held.
+proc chest_held_markers {block routed_names dir} {
+  global chest_held_supply_markers
+  set chest_held_supply_markers 0
+  file mkdir $dir
+  set routed_nets [lmap name [dict keys $routed_names] { $block findNet $name }]
+  set windows [chest_check_windows $block $routed_nets]
+  utl::report "eco_held_check: [llength [dict keys $routed_names]] routed nets, [llength $windows] windows to check"
+  set blocking {}
+  set index 0
+  foreach window $windows {
+    incr index
+    set file [file join $dir window_$index.rpt]
+    file delete -force $file
+    set start [clock seconds]
+    drt::check_drc -box $window -output_file $file
+    if {![file exists $file]} { error "eco_held_check: check_drc wrote no report for window $window" }
+    set source [open $file]
+    set text [read $source]
+    close $source
+    set markers 0
+    set found 0
+    set type ""
+    foreach line [split $text \n] {
+      if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+        incr markers
+        continue
+      }
+      if {![regexp {^\s*srcs:} $line]} continue
+      set names [regexp -all -inline {net:\S+} $line]
+      # Reports escape bus brackets (net:taps_bin\[14\])
+      set names [lmap name $names { string map {\\ {}} [string range $name 4 end] }]
+      set routed {}
+      set others {}
+      foreach name $names {
+        if {[dict exists $routed_names $name]} { lappend routed $name } else { lappend others $name }
+      }
+      if {![llength $routed] || ![llength $others]} continue
+      incr found
+      foreach name $others {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco_held_check: marker names an unknown net $name" }
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+          incr chest_held_supply_markers
+          utl::warn FLW 1 "eco_held_check: $type between routed [join $routed ,] and supply or special $name"
+          continue
+        }
+        dict incr blocking $name
+        utl::report "eco_held_check: $type between routed [join $routed ,] and held $name"
+      }
+    }
+    utl::report [format "eco_held_check: window %d of %d (%.1f %.1f %.1f %.1f um): %d markers, %d between a routed\
+      and another net, %d s" $index [llength $windows] {*}[lmap v $window { expr {double($v) / [$block getDbUnitsPerMicron]} }] $markers $found \
+      [expr {[clock seconds] - $start}]]
+  }
+  return $blocking
+}
