@@ -98,8 +98,8 @@ proc chest_held_markers {block routed_names dir} {
       }
       if {![regexp {^\s*srcs:} $line]} continue
       set names [regexp -all -inline {net:\S+} $line]
-      # Reports escape bus brackets (net:taps_bin\[14\])
-      set names [lmap name $names { string map {\\ {}} [string range $name 4 end] }]
+      # Names as the database has them, bus brackets escaped (net:taps_bin\[14\]), as findNet takes them
+      set names [lmap name $names { string range $name 4 end }]
       set routed {}
       set others {}
       foreach name $names {

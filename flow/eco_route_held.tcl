@@ -181,7 +181,6 @@ set report [open $drc_report]
 foreach line [split [read $report] \n] {
   if {[string match "violation type:*" $line]} { incr violations }
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set name [string map {\\ {}} $name]
     if {[dict exists $held $name]} { dict set blocking $name 1 }
   }
 }
