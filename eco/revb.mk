@@ -53,8 +53,10 @@ revb-patch: revb-synth
 	$(PYTHON) flow/eco_cones.py --start $(REVB_START) --netlist $(REVB_SYNTH) --work $(REVB_WORK)
 
 # The patch is placed on the database (eco_revb.tcl), its touched nets are routed in a scratch database with every
-# other net held (eco_route_held.tcl), in up to REVB_ROUNDS rounds, each of which also routes the held nets that the
-# round before ran into or left a marker against, and their wiring is copied back before fill (eco_revb_wires.tcl).
+# other net held (eco_route_held.tcl), in up to REVB_ROUNDS rounds. A round that the router ends clean is checked
+# against the held nets on the placed database (eco_route_check.tcl). Each round also routes the held nets that the
+# router ran into, or that the check found a marker against, in the round before. The routed nets' wiring is copied
+# back before fill (eco_revb_wires.tcl).
 REVB_ROUNDS = 8
 REVB_ECO_ENV = CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_DEF=$(REVB_RESULTS)/eco_placed.def \
   CHEST_ECO_TOUCHED=$(REVB_RESULTS)/eco_touched.txt CHEST_ECO_ROUTED_DEF=$(REVB_RESULTS)/eco_routed.def \
@@ -66,10 +68,16 @@ revb-route: revb-patch
 	  $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_revb.tcl) RUN_LOG_NAME_STEM=eco_revb
 	rm -f $(REVB_RESULTS)/eco_released.txt
 	for round in $$(seq $(REVB_ROUNDS)); do \
-	  $(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route_held.tcl) \
-	    RUN_LOG_NAME_STEM=eco_route_held_$$round && break; \
+	  if $(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route_held.tcl) \
+	    RUN_LOG_NAME_STEM=eco_route_held_$$round; then \
+	    $(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route_check.tcl) \
+	      RUN_LOG_NAME_STEM=eco_route_check_$$round && break; \
+	    log=eco_route_check_$$round; \
+	  else \
+	    log=eco_route_held_$$round; \
+	  fi; \
 	  test $$round -lt $(REVB_ROUNDS) && grep -q "held nets released for the next round" \
-	    $(REVB_FLOW)/logs/asap7/chest/eco/eco_route_held_$$round.log || exit 1; \
+	    $(REVB_FLOW)/logs/asap7/chest/eco/$$log.log || exit 1; \
 	done
 	$(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_revb_wires.tcl) \
 	  RUN_LOG_NAME_STEM=eco_revb_wires

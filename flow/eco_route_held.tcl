@@ -6,10 +6,7 @@
 # a violation against are added to CHEST_ECO_RELEASED and the session stops; the next session, a new round from the
 # same DEF, routes them too (a second global route in one session left their guides unconnected, DRT-0218). The
 # scratch database is written as DEF (CHEST_ECO_ROUTED_DEF), from which the ECO's own database takes the routed nets'
-# wiring. A round that the router ends clean is checked once more with the held nets back as regular wiring
-# (flow/eco_held_check.tcl), since the router applies neither corner spacing nor end-of-line keep-out against held
-# nets; held nets that share a marker with a routed net are released for the next round in the same way.
-source [file join [file dirname [info script]] eco_held_check.tcl]
+# wiring. flow/eco_route_check.tcl then checks the round's wiring against the held nets in a session of its own.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) { read_lef $lef }
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
@@ -209,22 +206,10 @@ if {[llength $unrouted]} {
 }
 utl::report "eco_route_held: [dict size $touched] nets routed, $released of them released from hold"
 
-# Only the routed nets' wiring is read from here; the held nets go back to what they were, for the check and the DEF.
+# Only the routed nets' wiring is read from here. The held nets leave this session without their regular wiring (the
+# DEF has none for them), so the check against them runs on the ECO's own database (flow/eco_route_check.tcl).
 dict for {name net} $held {
   release $net
-}
-set blocking [chest_held_markers $block $touched $::env(REPORTS_DIR)/eco_held_check]
-if {$chest_held_supply_markers} {
-  error "eco_route_held: $chest_held_supply_markers markers between a routed net and a supply net"
-}
-if {[dict size $blocking]} {
-  set out [open $::env(CHEST_ECO_RELEASED) a]
-  foreach name [lsort [dict keys $blocking]] {
-    puts $out $name
-  }
-  close $out
-  error "eco_route_held: the check with held nets as regular wiring found [dict size $blocking] held nets beside\
-    routed ones, [dict size $blocking] held nets released for the next round"
 }
 set names [open $::env(CHEST_ECO_ROUTED_NETS) w]
 foreach name [lsort [dict keys $touched]] {
