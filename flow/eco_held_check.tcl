@@ -1,14 +1,14 @@
 # CHECK OF ROUTED NETS AGAINST HELD NETS
 # The router takes a held net as fixed special wiring and does not apply corner spacing or end-of-line keep-out
 # between it and a net that it routes, so a round can end with no violation and still leave such markers, found only
-# once the held nets are regular wiring again (revision B's first release run: 83 at sign-off, every one between a
-# rerouted and a held net). chest_held_markers runs the router's own check_drc, with the held nets back as regular
-# wiring, in windows around the routed nets' shapes: the die is cut into windows of CHEST_ECO_CHECK_WINDOW um
-# (54 x 48 um by default, about 40 s and 12 GB each at 8 threads), and each window that holds routed shapes is
-# checked over those shapes' extent, grown by CHEST_ECO_CHECK_MARGIN um. It returns a dict of the held nets that
-# share a marker with a routed net, each with its marker count, and writes every window's report to DIR.
-# A marker between a routed net and a supply net cannot be mended by releasing a net; those are counted in the
-# global chest_held_supply_markers and listed in the log.
+# with the held nets as regular wiring (revision B's first release run: 83 at sign-off, every one between a rerouted
+# and a held net). chest_held_markers runs the router's own check_drc in windows around the routed nets' shapes: the
+# die is cut into windows of CHEST_ECO_CHECK_WINDOW um (54 x 48 um by default; the 8 windows around revision B's
+# patch took 2 min 13 s and 10.6 GB at 8 threads in a session of their own), and each window that holds routed shapes is checked over those shapes' extent,
+# grown by CHEST_ECO_CHECK_MARGIN um. It returns two lists: a dict of the routed nets that share a marker with
+# another net, each with its marker count, and the boxes of those markers, each as its layer and four coordinates
+# in database units. Every window's report is written to DIR. A marker between a routed net and a supply net
+# cannot be mended by routing again; those are counted in the global chest_held_supply_markers and listed in the log.
 
 # Bounding boxes, in database units, of each wire and via shape of NET's regular wiring
 proc chest_wire_boxes {net} {
@@ -68,7 +68,8 @@ proc chest_check_windows {block routed_nets} {
   return [lmap key [lsort -dictionary [dict keys $extents]] { dict get $extents $key }]
 }
 
-# ROUTED_NAMES: dict of the routed nets' names. Every other net with regular wiring counts as held.
+# ROUTED_NAMES: dict of the routed nets' names. Every other net with regular wiring counts as held. The database's
+# nets must all be regular wiring.
 proc chest_held_markers {block routed_names dir} {
   global chest_held_supply_markers
   set chest_held_supply_markers 0
@@ -76,7 +77,9 @@ proc chest_held_markers {block routed_names dir} {
   set routed_nets [lmap name [dict keys $routed_names] { $block findNet $name }]
   set windows [chest_check_windows $block $routed_nets]
   utl::report "eco_held_check: [llength [dict keys $routed_names]] routed nets, [llength $windows] windows to check"
+  set dbu [$block getDbUnitsPerMicron]
   set blocking {}
+  set boxes {}
   set index 0
   foreach window $windows {
     incr index
@@ -88,18 +91,23 @@ proc chest_held_markers {block routed_names dir} {
     set source [open $file]
     set text [read $source]
     close $source
-    set markers 0
-    set found 0
-    set type ""
+    # Each marker: its type, the nets that it names and its box on its layer
+    set entries {}
     foreach line [split $text \n] {
       if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
-        incr markers
-        continue
+        lappend entries [list $type {} {} {}]
+      } elseif {[regexp {^\s*srcs:} $line]} {
+        # Names as the database has them, bus brackets escaped (net:taps_bin\[14\]), as findNet takes them
+        lset entries end 1 [lmap name [regexp -all -inline {net:\S+} $line] { string range $name 4 end }]
+      } elseif {[regexp {bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+        lset entries end 2 $layer
+        lset entries end 3 [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
       }
-      if {![regexp {^\s*srcs:} $line]} continue
-      set names [regexp -all -inline {net:\S+} $line]
-      # Names as the database has them, bus brackets escaped (net:taps_bin\[14\]), as findNet takes them
-      set names [lmap name $names { string range $name 4 end }]
+    }
+    set found 0
+    foreach entry $entries {
+      lassign $entry type names layer box
+      if {$layer eq ""} { error "eco_held_check: a marker of $type in $file has no box" }
       set routed {}
       set others {}
       foreach name $names {
@@ -115,13 +123,16 @@ proc chest_held_markers {block routed_names dir} {
           utl::warn FLW 1 "eco_held_check: $type between routed [join $routed ,] and supply or special $name"
           continue
         }
-        dict incr blocking $name
-        utl::report "eco_held_check: $type between routed [join $routed ,] and held $name"
+        utl::report "eco_held_check: $type on $layer between routed [join $routed ,] and held $name"
       }
+      foreach name $routed {
+        dict incr blocking $name
+      }
+      lappend boxes [list $layer {*}$box]
     }
     utl::report [format "eco_held_check: window %d of %d (%.1f %.1f %.1f %.1f um): %d markers, %d between a routed\
-      and another net, %d s" $index [llength $windows] {*}[lmap v $window { expr {double($v) / [$block getDbUnitsPerMicron]} }] $markers $found \
+      and another net, %d s" $index [llength $windows] {*}[lmap v $window { expr {double($v) / $dbu} }] [llength $entries] $found \
       [expr {[clock seconds] - $start}]]
   }
-  return $blocking
+  return [list $blocking $boxes]
 }

@@ -1,39 +1,74 @@
 # CHECK OF A ROUTING ROUND AGAINST THE HELD NETS
 # The router takes held nets as fixed special wiring and applies neither corner spacing nor end-of-line keep-out
 # between them and the nets that it routes, so a round can end with no violation and still leave such markers. This
-# session takes the placed ECO database (eco_placed.odb), in which every held net has its wiring as before, copies
-# in the wiring of the round's routed nets from the round's DEF as flow/eco_revb_wires.tcl does, and runs the router's
-# check_drc around the routed nets (flow/eco_held_check.tcl). A held net that shares a marker with a routed net is
-# added to CHEST_ECO_RELEASED and the session stops, so that the next round routes it too. In the routing session
-# itself the check cannot serve: the held nets have no regular wiring left there, and it found none of the markers.
+# session takes the whole wiring as the round before left it (CHEST_ECO_MERGED.odb, or the placed patch,
+# eco_placed.odb, after the first round), copies in the wiring of the round's routed nets from the round's DEF, and
+# runs the router's check_drc around them (flow/eco_held_check.tcl). In the routing session itself the check cannot
+# serve: the held nets have no regular wiring left there, and it found none of the markers.
+# The result is written as CHEST_ECO_MERGED.odb and .def, for the next round and the final wiring step. The routed
+# nets that share a marker with a held net, with every net that the router's report named (CHEST_ECO_NAMED), are the
+# next round's (CHEST_ECO_REROUTE), and the session then stops with an error; with none, the routing is done. The
+# held side keeps its wiring. Since the router would take the same path again beside the same held wiring, each
+# marker's box is added to CHEST_ECO_BLOCKAGES, which the later rounds put in as routing obstructions on the marker's
+# layer. Every net routed in any round is listed in CHEST_ECO_ROUTED_ALL.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_wires.tcl]
 source [file join [file dirname [info script]] eco_held_check.tcl]
-read_db $::env(RESULTS_DIR)/eco_placed.odb
+set merged $::env(CHEST_ECO_MERGED)
+read_db [expr {[file exists $merged.odb] ? "$merged.odb" : "$::env(RESULTS_DIR)/eco_placed.odb"}]
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 
-set names {}
-set source [open $::env(CHEST_ECO_ROUTED_NETS)]
-foreach name [split [read $source] \n] {
-  if {$name ne ""} { dict set names $name 1 }
+proc read_names {file} {
+  set names {}
+  if {![file exists $file]} { return $names }
+  set source [open $file]
+  foreach name [split [read $source] \n] {
+    if {$name ne ""} { dict set names $name 1 }
+  }
+  close $source
+  return $names
 }
-close $source
+
+set names [read_names $::env(CHEST_ECO_ROUTED_NETS)]
 set copied [chest_wires_from_def $::env(CHEST_ECO_ROUTED_DEF) $names]
 if {$copied != [dict size $names]} {
   error "eco_route_check: [dict size $names] routed nets listed, $copied found in $::env(CHEST_ECO_ROUTED_DEF)"
 }
 
-set blocking [chest_held_markers $block $names $::env(REPORTS_DIR)/eco_route_check]
+lassign [chest_held_markers $block $names $::env(REPORTS_DIR)/eco_route_check] next boxes
 if {$chest_held_supply_markers} {
   error "eco_route_check: $chest_held_supply_markers markers between a routed net and a supply net"
 }
-if {[dict size $blocking]} {
-  set out [open $::env(CHEST_ECO_RELEASED) a]
-  foreach name [lsort [dict keys $blocking]] {
+set marked [dict size $next]
+dict for {name one} [read_names $::env(CHEST_ECO_NAMED)] {
+  dict set next $name 1
+}
+
+set out [open $::env(CHEST_ECO_BLOCKAGES) a]
+foreach box $boxes {
+  puts $out $box
+}
+close $out
+
+write_db $merged.odb
+write_def $merged.def
+set all [read_names $::env(CHEST_ECO_ROUTED_ALL)]
+set all [dict merge $all $names]
+set out [open $::env(CHEST_ECO_ROUTED_ALL) w]
+foreach name [lsort [dict keys $all]] {
+  puts $out $name
+}
+close $out
+utl::report "eco_route_check: [dict size $names] nets routed in this round, [dict size $all] in all rounds"
+
+if {[dict size $next]} {
+  set out [open $::env(CHEST_ECO_REROUTE) w]
+  foreach name [lsort [dict keys $next]] {
     puts $out $name
   }
   close $out
-  error "eco_route_check: [dict size $blocking] held nets released for the next round"
+  error "eco_route_check: $marked routed nets beside [llength $boxes] check markers and [expr {[dict size $next] -\
+    $marked}] more that the router named, [dict size $next] nets to route in the next round"
 }
-utl::report "eco_route_check: no marker between the [dict size $names] routed nets and a held net"
+utl::report "eco_route_check: no marker between a routed net and a held net, and no router violation"
