@@ -58,7 +58,7 @@ revb-patch: revb-synth
 # no corner spacing against them. The next round routes only the routed nets beside a marker of that check, with an
 # obstruction at the marker, and the nets on either side of the router's own markers, with all other wiring held as
 # the round before left it. Fill goes in last (eco_revb_wires.tcl).
-REVB_ROUNDS = 8
+REVB_ROUNDS = 12
 REVB_ECO_ENV = CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_DEF=$(REVB_RESULTS)/eco_placed.def \
   CHEST_ECO_TOUCHED=$(REVB_RESULTS)/eco_touched.txt CHEST_ECO_ROUTED_DEF=$(REVB_RESULTS)/eco_routed.def \
   CHEST_ECO_ROUTED_NETS=$(REVB_RESULTS)/eco_routed.txt CHEST_ECO_NAMED=$(REVB_RESULTS)/eco_named.txt \
