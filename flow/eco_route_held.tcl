@@ -200,18 +200,31 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_held_congesti
 # The count of violations falls for the first passes and then stays where a held net is in the way.
 detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
 
-# Every net that a violation names, routed or held, is routed in the next round
+# Every net that a violation names, routed or held, is routed in the next round. A violation between one net and
+# the obstructions at earlier markers is left out: the obstructions exist only here, and the check on the whole
+# database judges what is really there.
 set violations 0
+set obstructed 0
 set named {}
 set report [open $drc_report]
 foreach line [split [read $report] \n] {
   if {[string match "violation type:*" $line]} { incr violations }
+  if {![regexp {^\s*srcs:} $line]} continue
+  set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    if {[dict exists $held $name] || [dict exists $touched $name]} { dict set named $name 1 }
+    if {[dict exists $held $name] || [dict exists $touched $name]} { lappend names $name }
+  }
+  if {[llength $names] == 1 && [string match "*obstruction:*" $line]} {
+    incr obstructed
+    continue
+  }
+  foreach name $names {
+    dict set named $name 1
   }
 }
 close $report
-utl::report "eco_route_held: $violations violations, naming [dict size $named] nets"
+utl::report "eco_route_held: $violations violations, $obstructed of them between one net and obstructions,\
+  naming [dict size $named] nets"
 
 set unrouted {}
 dict for {name net} $touched {
