@@ -10,7 +10,9 @@
 # next round's (CHEST_ECO_REROUTE), and the session then stops with an error; with none, the routing is done. The
 # held side keeps its wiring. Since the router would take the same path again beside the same held wiring, each
 # marker's box is added to CHEST_ECO_BLOCKAGES, which the later rounds put in as routing obstructions on the marker's
-# layer. Every net routed in any round is listed in CHEST_ECO_ROUTED_ALL.
+# layer. Where a marker comes back within CHEST_ECO_RECUR nm (100 by default) of an earlier one on its layer, the
+# routed net had no way round the obstruction (a pin's only access, say), and the held side is routed in the next
+# round too. Every net routed in any round is listed in CHEST_ECO_ROUTED_ALL.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_wires.tcl]
 source [file join [file dirname [info script]] eco_held_check.tcl]
@@ -41,13 +43,42 @@ if {$chest_held_supply_markers} {
   error "eco_route_check: $chest_held_supply_markers markers between a routed net and a supply net"
 }
 set marked [dict size $next]
+
+# Markers that come back beside an earlier one: their held side is routed too
+set dbu [$block getDbUnitsPerMicron]
+set recur [expr {([info exists ::env(CHEST_ECO_RECUR)] ? $::env(CHEST_ECO_RECUR) : 100) * $dbu / 1000.0}]
+set earlier {}
+if {[file exists $::env(CHEST_ECO_BLOCKAGES)]} {
+  set source [open $::env(CHEST_ECO_BLOCKAGES)]
+  foreach line [split [read $source] \n] {
+    if {$line ne ""} { lappend earlier $line }
+  }
+  close $source
+}
+set recurred 0
+foreach box $boxes {
+  lassign $box layer x0 y0 x1 y1 others
+  foreach old $earlier {
+    lassign $old old_layer ox0 oy0 ox1 oy1
+    if {$old_layer eq $layer && abs(($x0 + $x1) - ($ox0 + $ox1)) <= 2 * $recur
+        && abs(($y0 + $y1) - ($oy0 + $oy1)) <= 2 * $recur} {
+      incr recurred
+      foreach name $others {
+        dict set next $name 1
+        utl::report "eco_route_check: a marker on $layer at ([expr {double($x0) / $dbu}], [expr {double($y0) / $dbu}]) came\
+          back; held $name is routed next"
+      }
+      break
+    }
+  }
+}
 dict for {name one} [read_names $::env(CHEST_ECO_NAMED)] {
   dict set next $name 1
 }
 
 set out [open $::env(CHEST_ECO_BLOCKAGES) a]
 foreach box $boxes {
-  puts $out $box
+  puts $out [lrange $box 0 4]
 }
 close $out
 
@@ -68,7 +99,8 @@ if {[dict size $next]} {
     puts $out $name
   }
   close $out
-  error "eco_route_check: $marked routed nets beside [llength $boxes] check markers and [expr {[dict size $next] -\
-    $marked}] more that the router named, [dict size $next] nets to route in the next round"
+  error "eco_route_check: $marked routed nets beside [llength $boxes] check markers ($recurred of them beside an\
+    earlier one), [dict size $next] nets to route in the next round with those that the router named and the held\
+    sides of markers that came back"
 }
 utl::report "eco_route_check: no marker between a routed net and a held net, and no router violation"
