@@ -8,8 +8,8 @@
 # it (CHEST_ECO_MERGED.def, written by flow/eco_route_check.tcl) and routes only the nets named in CHEST_ECO_REROUTE:
 # the nets of the round before that the router named, on both sides of its markers, and the routed nets that the
 # check found beside a held net. Nets routed earlier and named by nothing keep their new wiring, held like any other
-# net, so each round reroutes fewer nets. Each marker of the check is put in as a routing obstruction on its layer
-# (CHEST_ECO_BLOCKAGES), since the router would otherwise take the same path beside the same held wiring again.
+# net, so each round reroutes fewer nets. Each new marker of the last check is put in as a routing obstruction on its
+# layer (CHEST_ECO_BLOCKAGES), since the router would otherwise take the same path beside the same held wiring again.
 # The routed nets (CHEST_ECO_ROUTED_NETS) and every net that the router's report names (CHEST_ECO_NAMED) are written
 # out, with the scratch database as DEF (CHEST_ECO_ROUTED_DEF), from which flow/eco_route_check.tcl takes the routed
 # nets' wiring. The held nets leave this session without regular wiring, so nothing else is read from that DEF.
