@@ -56,16 +56,17 @@ revb-patch: revb-synth
 # other net held (eco_route_held.tcl), in up to REVB_ROUNDS rounds. After each round, the routed nets' wiring goes
 # into the whole database and is checked there against the held nets (eco_route_check.tcl), since the router applies
 # no corner spacing against them. The next round routes only the routed nets beside a marker of that check, with an
-# obstruction at the marker, the nets on either side of the router's own markers, and, where a marker came back, all
-# nets of the cells around it, with all other wiring held as the round before left it. Fill goes in last
-# (eco_revb_wires.tcl).
+# obstruction at the marker, the nets on either side of the router's own markers, and the nets of every marker that
+# came back, which are routed in each later round, with all other wiring held as the round before left it. Fill goes
+# in last (eco_revb_wires.tcl).
 REVB_ROUNDS = 12
 REVB_ECO_ENV = CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_DEF=$(REVB_RESULTS)/eco_placed.def \
   CHEST_ECO_TOUCHED=$(REVB_RESULTS)/eco_touched.txt CHEST_ECO_ROUTED_DEF=$(REVB_RESULTS)/eco_routed.def \
   CHEST_ECO_ROUTED_NETS=$(REVB_RESULTS)/eco_routed.txt CHEST_ECO_NAMED=$(REVB_RESULTS)/eco_named.txt \
   CHEST_ECO_REROUTE=$(REVB_RESULTS)/eco_reroute.txt CHEST_ECO_ROUTED_ALL=$(REVB_RESULTS)/eco_routed_all.txt \
   CHEST_ECO_MERGED=$(REVB_RESULTS)/eco_merged CHEST_ECO_NEW_CELLS=$(REVB_RESULTS)/eco_new_cells.txt \
-  CHEST_ECO_BLOCKAGES=$(REVB_RESULTS)/eco_blockages.txt CHEST_ECO_MARKERS=$(REVB_RESULTS)/eco_markers.txt
+  CHEST_ECO_BLOCKAGES=$(REVB_RESULTS)/eco_blockages.txt CHEST_ECO_MARKERS=$(REVB_RESULTS)/eco_markers.txt \
+  CHEST_ECO_HOT=$(REVB_RESULTS)/eco_hot.txt
 
 revb-route: revb-patch
 	CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_PATCH=$(abspath $(REVB_WORK)/patch.tcl) \
@@ -75,7 +76,7 @@ revb-route: revb-patch
 revb-rounds:
 	rm -f $(REVB_RESULTS)/eco_merged.odb $(REVB_RESULTS)/eco_merged.def $(REVB_RESULTS)/eco_reroute.txt \
 	  $(REVB_RESULTS)/eco_routed_all.txt $(REVB_RESULTS)/eco_named.txt $(REVB_RESULTS)/eco_blockages.txt \
-	  $(REVB_RESULTS)/eco_markers.txt
+	  $(REVB_RESULTS)/eco_markers.txt $(REVB_RESULTS)/eco_hot.txt
 	for round in $$(seq $(REVB_ROUNDS)); do \
 	  $(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route_held.tcl) \
 	    RUN_LOG_NAME_STEM=eco_route_held_$$round || exit 1; \

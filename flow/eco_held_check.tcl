@@ -7,7 +7,7 @@
 # patch took 2 min 13 s and 10.6 GB at 8 threads in a session of their own), and each window that holds routed shapes is checked over those shapes' extent,
 # grown by CHEST_ECO_CHECK_MARGIN um. It returns two lists: a dict of the routed nets that share a marker with
 # another net, each with its marker count, and the boxes of those markers, each as its layer, four coordinates in
-# database units and the list of the other nets that it names. Every window's report is written to DIR. A marker between a routed net and a supply net
+# database units, the list of the other nets that it names and the list of the routed nets that it names. Every window's report is written to DIR. A marker between a routed net and a supply net
 # cannot be mended by routing again; those are counted in the global chest_held_supply_markers and listed in the log.
 
 # Bounding boxes, in database units, of each wire and via shape of NET's regular wiring
@@ -128,7 +128,7 @@ proc chest_held_markers {block routed_names dir} {
       foreach name $routed {
         dict incr blocking $name
       }
-      lappend boxes [list $layer {*}$box $others]
+      lappend boxes [list $layer {*}$box $others $routed]
     }
     utl::report [format "eco_held_check: window %d of %d (%.1f %.1f %.1f %.1f um): %d markers, %d between a routed\
       and another net, %d s" $index [llength $windows] {*}[lmap v $window { expr {double($v) / $dbu} }] [llength $entries] $found \

@@ -12,10 +12,9 @@
 # new marker's box goes into CHEST_ECO_BLOCKAGES, which the next round puts in as routing obstructions on the
 # marker's layer. Every marker is kept in CHEST_ECO_MARKERS. Where a marker comes back within CHEST_ECO_RECUR nm (100
 # by default) of an earlier one on its layer, the routed net had no way round the obstruction (a pin's only access,
-# say), so the next round routes every signal net of at most 16 pins of the cells within CHEST_ECO_RECUR_CELLS um
-# (1 by default) of the marker, the held side among them as a rule, together and without an obstruction there: the
-# router applies corner spacing between nets that it routes. Every net routed in any round is listed in
-# CHEST_ECO_ROUTED_ALL.
+# say): both nets of that marker join CHEST_ECO_HOT, whose nets are routed again in every later round, together, so
+# that the router applies corner spacing between them, and no obstruction is put there. Every net routed in any round
+# is listed in CHEST_ECO_ROUTED_ALL.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_wires.tcl]
 source [file join [file dirname [info script]] eco_held_check.tcl]
@@ -47,11 +46,9 @@ if {$chest_held_supply_markers} {
 }
 set marked [dict size $next]
 
-# Markers that come back beside an earlier one: the nets of the cells around them are routed together
+# Markers that come back beside an earlier one: both of their nets join the nets routed in every later round
 set dbu [$block getDbUnitsPerMicron]
 set recur [expr {([info exists ::env(CHEST_ECO_RECUR)] ? $::env(CHEST_ECO_RECUR) : 100) * $dbu / 1000.0}]
-set reach [expr {([info exists ::env(CHEST_ECO_RECUR_CELLS)] ? $::env(CHEST_ECO_RECUR_CELLS) : 1.0) * $dbu}]
-set max_terms 16
 set earlier {}
 if {[file exists $::env(CHEST_ECO_MARKERS)]} {
   set source [open $::env(CHEST_ECO_MARKERS)]
@@ -60,10 +57,11 @@ if {[file exists $::env(CHEST_ECO_MARKERS)]} {
   }
   close $source
 }
-set recurring {}
+set hot [read_names $::env(CHEST_ECO_HOT)]
+set recurring 0
 set obstructions {}
 foreach box $boxes {
-  lassign $box layer x0 y0 x1 y1 others
+  lassign $box layer x0 y0 x1 y1 others routed
   set again 0
   foreach old $earlier {
     lassign $old old_layer ox0 oy0 ox1 oy1
@@ -73,42 +71,37 @@ foreach box $boxes {
       break
     }
   }
-  if {$again} {
-    lappend recurring [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
-    utl::report "eco_route_check: a marker on $layer at ([expr {double($x0) / $dbu}], [expr {double($y0) / $dbu}])\
-      came back"
-  } else {
+  if {!$again} {
     lappend obstructions [lrange $box 0 4]
+    continue
+  }
+  incr recurring
+  foreach name [concat $others $routed] {
+    dict set hot $name 1
+  }
+  utl::report "eco_route_check: a marker on $layer at ([expr {double($x0) / $dbu}], [expr {double($y0) / $dbu}])\
+    came back, beside [join $others ,]"
+}
+# If another round is needed, the hot nets are routed in it again
+set named [read_names $::env(CHEST_ECO_NAMED)]
+if {[llength $boxes] || [dict size $named]} {
+  dict for {name one} $hot {
+    dict set next $name 1
   }
 }
-set around 0
-if {[llength $recurring]} {
-  foreach inst [$block getInsts] {
-    set bbox [$inst getBBox]
-    foreach area $recurring {
-      lassign $area ax0 ay0 ax1 ay1
-      if {[$bbox xMax] < $ax0 || [$bbox xMin] > $ax1 || [$bbox yMax] < $ay0 || [$bbox yMin] > $ay1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        # Not the long nets of many sinks (reset, scan enable), which would be rerouted across the die
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $max_terms} continue
-        if {[$net getWire] eq "NULL" || [dict exists $next [$net getName]]} continue
-        dict set next [$net getName] 1
-        incr around
-      }
-      break
-    }
-  }
+set out [open $::env(CHEST_ECO_HOT) w]
+foreach name [lsort [dict keys $hot]] {
+  puts $out $name
 }
-utl::report "eco_route_check: [llength $recurring] markers came back, $around nets of the cells around them added"
+close $out
+utl::report "eco_route_check: $recurring markers came back, [dict size $hot] nets routed in every round from now on"
 set out [open $::env(CHEST_ECO_MARKERS) a]
 foreach box $boxes {
   puts $out [lrange $box 0 4]
 }
 close $out
 
-dict for {name one} [read_names $::env(CHEST_ECO_NAMED)] {
+dict for {name one} $named {
   dict set next $name 1
 }
 
@@ -135,8 +128,8 @@ if {[dict size $next]} {
     puts $out $name
   }
   close $out
-  error "eco_route_check: $marked routed nets beside [llength $boxes] check markers ([llength $recurring] of them\
-    beside an earlier one), [dict size $next] nets to route in the next round with those that the router named and\
-    those around markers that came back"
+  error "eco_route_check: $marked routed nets beside [llength $boxes] check markers ($recurring of them beside an\
+    earlier one), [dict size $next] nets to route in the next round with those that the router named and the nets\
+    routed in every round"
 }
 utl::report "eco_route_check: no marker between a routed net and a held net, and no router violation"
