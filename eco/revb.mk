@@ -58,8 +58,9 @@ revb-patch: revb-synth
 # no corner spacing against them. The next round routes only the routed nets beside a marker of that check, with an
 # obstruction at the marker, the nets on either side of the router's own markers, and the nets of every marker that
 # came back, which are routed in each later round, with all other wiring held as the round before left it. Fill goes
-# in last (eco_revb_wires.tcl).
-REVB_ROUNDS = 12
+# in last (eco_revb_wires.tcl). Where markers remain after the last round, the database goes on with them and the
+# sign-off run's routing and drc checks judge them.
+REVB_ROUNDS = 5
 REVB_ECO_ENV = CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_DEF=$(REVB_RESULTS)/eco_placed.def \
   CHEST_ECO_TOUCHED=$(REVB_RESULTS)/eco_touched.txt CHEST_ECO_ROUTED_DEF=$(REVB_RESULTS)/eco_routed.def \
   CHEST_ECO_ROUTED_NETS=$(REVB_RESULTS)/eco_routed.txt CHEST_ECO_NAMED=$(REVB_RESULTS)/eco_named.txt \
@@ -82,8 +83,11 @@ revb-rounds:
 	    RUN_LOG_NAME_STEM=eco_route_held_$$round || exit 1; \
 	  $(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route_check.tcl) \
 	    RUN_LOG_NAME_STEM=eco_route_check_$$round && break; \
-	  test $$round -lt $(REVB_ROUNDS) && grep -q "nets to route in the next round" \
-	    $(REVB_FLOW)/logs/asap7/chest/eco/eco_route_check_$$round.log || exit 1; \
+	  grep -q "nets to route in the next round" $(REVB_FLOW)/logs/asap7/chest/eco/eco_route_check_$$round.log || exit 1; \
+	  if [ $$round -eq $(REVB_ROUNDS) ]; then \
+	    echo "revb-rounds: markers remain after $(REVB_ROUNDS) rounds, the database goes on with them:"; \
+	    grep "eco_route_check: [0-9]* routed nets beside" $(REVB_FLOW)/logs/asap7/chest/eco/eco_route_check_$$round.log; \
+	  fi; \
 	done
 	$(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_revb_wires.tcl) \
 	  RUN_LOG_NAME_STEM=eco_revb_wires
