@@ -41,7 +41,7 @@ REVB_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(REVB_FLOW_ARGS)
 REVB_SIGNOFF_OUT = build/signoff/revb
 
-.PHONY: revb revb-synth revb-patch revb-route revb-rounds revb-finish revb-check revb-signoff revb-own revb-paths
+.PHONY: revb revb-synth revb-patch revb-route revb-finish revb-check revb-signoff revb-own revb-paths
 
 revb: revb-finish revb-check
 
@@ -52,46 +52,27 @@ revb-synth: revb-rtl
 revb-patch: revb-synth
 	$(PYTHON) flow/eco_cones.py --start $(REVB_START) --netlist $(REVB_SYNTH) --work $(REVB_WORK)
 
-# The patch is placed on the database (eco_revb.tcl), and its touched nets are routed in a scratch database with every
-# other net held (eco_route_held.tcl), in up to REVB_ROUNDS rounds. After each round, the routed nets' wiring goes
-# into the whole database and is checked there against the held nets (eco_route_check.tcl), since the router applies
-# no corner spacing against them. The next round routes only the routed nets beside a marker of that check, with an
-# obstruction at the marker, the nets on either side of the router's own markers, and the nets of every marker that
-# came back, which are routed in each later round, with all other wiring held as the round before left it. Fill goes
-# in last (eco_revb_wires.tcl). Where markers remain after the last round, the database goes on with them and the
-# sign-off run's routing and drc checks judge them.
-REVB_ROUNDS = 5
+# The patch is placed on the database (eco_revb.tcl), its touched nets are routed in a scratch database with every
+# other net held (eco_route_held.tcl), in up to four rounds, each of which also routes the held nets that the
+# round before ran into, and their wiring is copied back before fill (eco_revb_wires.tcl).
 REVB_ECO_ENV = CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_DEF=$(REVB_RESULTS)/eco_placed.def \
   CHEST_ECO_TOUCHED=$(REVB_RESULTS)/eco_touched.txt CHEST_ECO_ROUTED_DEF=$(REVB_RESULTS)/eco_routed.def \
-  CHEST_ECO_ROUTED_NETS=$(REVB_RESULTS)/eco_routed.txt CHEST_ECO_NAMED=$(REVB_RESULTS)/eco_named.txt \
-  CHEST_ECO_REROUTE=$(REVB_RESULTS)/eco_reroute.txt CHEST_ECO_ROUTED_ALL=$(REVB_RESULTS)/eco_routed_all.txt \
-  CHEST_ECO_MERGED=$(REVB_RESULTS)/eco_merged CHEST_ECO_NEW_CELLS=$(REVB_RESULTS)/eco_new_cells.txt \
-  CHEST_ECO_BLOCKAGES=$(REVB_RESULTS)/eco_blockages.txt CHEST_ECO_MARKERS=$(REVB_RESULTS)/eco_markers.txt \
-  CHEST_ECO_HOT=$(REVB_RESULTS)/eco_hot.txt
+  CHEST_ECO_ROUTED_NETS=$(REVB_RESULTS)/eco_routed.txt CHEST_ECO_RELEASED=$(REVB_RESULTS)/eco_released.txt \
+  CHEST_ECO_NEW_CELLS=$(REVB_RESULTS)/eco_new_cells.txt
 
 revb-route: revb-patch
 	CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_PATCH=$(abspath $(REVB_WORK)/patch.tcl) \
 	  $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_revb.tcl) RUN_LOG_NAME_STEM=eco_revb
-	$(MAKE) --no-print-directory revb-rounds
-
-revb-rounds:
-	rm -f $(REVB_RESULTS)/eco_merged.odb $(REVB_RESULTS)/eco_merged.def $(REVB_RESULTS)/eco_reroute.txt \
-	  $(REVB_RESULTS)/eco_routed_all.txt $(REVB_RESULTS)/eco_named.txt $(REVB_RESULTS)/eco_blockages.txt \
-	  $(REVB_RESULTS)/eco_markers.txt $(REVB_RESULTS)/eco_hot.txt
-	for round in $$(seq $(REVB_ROUNDS)); do \
+	rm -f $(REVB_RESULTS)/eco_released.txt
+	for round in 1 2 3 4; do \
 	  $(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route_held.tcl) \
-	    RUN_LOG_NAME_STEM=eco_route_held_$$round || exit 1; \
-	  $(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route_check.tcl) \
-	    RUN_LOG_NAME_STEM=eco_route_check_$$round && break; \
-	  grep -q "nets to route in the next round" $(REVB_FLOW)/logs/asap7/chest/eco/eco_route_check_$$round.log || exit 1; \
-	  if [ $$round -eq $(REVB_ROUNDS) ]; then \
-	    echo "revb-rounds: markers remain after $(REVB_ROUNDS) rounds, the database goes on with them:"; \
-	    grep "eco_route_check: [0-9]* routed nets beside" $(REVB_FLOW)/logs/asap7/chest/eco/eco_route_check_$$round.log; \
-	  fi; \
+	    RUN_LOG_NAME_STEM=eco_route_held_$$round && break; \
+	  test $$round -lt 4 && grep -q "held nets released for the next round" \
+	    $(REVB_FLOW)/logs/asap7/chest/eco/eco_route_held_$$round.log || exit 1; \
 	done
 	$(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_revb_wires.tcl) \
 	  RUN_LOG_NAME_STEM=eco_revb_wires
-	rm -f $(REVB_RESULTS)/eco_placed.def $(REVB_RESULTS)/eco_routed.def $(REVB_RESULTS)/eco_merged.def
+	rm -f $(REVB_RESULTS)/eco_placed.def $(REVB_RESULTS)/eco_routed.def
 
 revb-finish: revb-route
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc

@@ -1,20 +1,24 @@
 # REVISION B DATABASE
-# The routing rounds leave the placed patch with the wiring of every net that they routed (CHEST_ECO_MERGED.odb,
-# from flow/eco_route_check.tcl); fill goes into the gaps that the patch left.
+# The placed patch (eco_placed.odb from flow/eco_revb.tcl) takes the wiring of the nets that
+# flow/eco_route_held.tcl routed, from its DEF, then fill goes into the gaps that the patch left.
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(CHEST_ECO_MERGED).odb
+source [file join [file dirname [info script]] eco_wires.tcl]
+read_db $::env(RESULTS_DIR)/eco_placed.odb
 set block [ord::get_db_block]
 
 set names {}
-set source [open $::env(CHEST_ECO_ROUTED_ALL)]
+set source [open $::env(CHEST_ECO_ROUTED_NETS)]
 foreach name [split [read $source] \n] {
   if {$name ne ""} { dict set names $name 1 }
 }
 close $source
+set copied [chest_wires_from_def $::env(CHEST_ECO_ROUTED_DEF) $names]
+if {$copied != [dict size $names]} {
+  error "eco_revb_wires: [dict size $names] routed nets listed, $copied found in $::env(CHEST_ECO_ROUTED_DEF)"
+}
 set unrouted {}
 dict for {name one} $names {
   set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco_revb_wires: no net $name" }
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted $name
   }
@@ -22,15 +26,15 @@ dict for {name one} $names {
 if {[llength $unrouted]} {
   error "eco_revb_wires: [llength $unrouted] nets are not routed, such as [lindex $unrouted 0]"
 }
+utl::report "eco_revb_wires: wiring of $copied nets copied"
 
-# Every net that a round routed
+# Nets released from hold were routed again too.
 set report [open $::env(REPORTS_DIR)/eco_revb_cells.txt a]
 puts $report "routed [dict size $names]"
 foreach name [lsort [dict keys $names]] {
   puts $report "routed $name"
 }
 close $report
-utl::report "eco_revb_wires: [dict size $names] nets routed in the rounds"
 
 filler_placement -prefix ECO_REVB_FILL_ $::env(FILL_CELLS)
 check_placement

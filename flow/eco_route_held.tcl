@@ -1,40 +1,33 @@
-# ECO ROUTING WITH HELD NETS, ONE ROUND
-# Routes a set of nets of the ECO in a scratch database read from DEF, with every other routed net held: its wiring
-# is copied to special wires and the net made special, so the router keeps it exactly and routes the set around it.
-# (Held so in a database read from .odb, the router crashed writing pin access points back; a second global route in
-# one session left guides unconnected, DRT-0218, so each round is a session of its own.)
-# The first round reads the placed patch (CHEST_ECO_DEF) and routes the nets that the ECO touched (CHEST_ECO_TOUCHED),
-# and every held net whose wiring lies over a new cell. A later round reads the whole wiring as the round before left
-# it (CHEST_ECO_MERGED.def, written by flow/eco_route_check.tcl) and routes only the nets named in CHEST_ECO_REROUTE:
-# the nets of the round before that the router named, on both sides of its markers, and the routed nets that the
-# check found beside a held net. Nets routed earlier and named by nothing keep their new wiring, held like any other
-# net, so each round reroutes fewer nets. Each new marker of the last check is put in as a routing obstruction on its
-# layer (CHEST_ECO_BLOCKAGES), since the router would otherwise take the same path beside the same held wiring again.
-# The routed nets (CHEST_ECO_ROUTED_NETS) and every net that the router's report names (CHEST_ECO_NAMED) are written
-# out, with the scratch database as DEF (CHEST_ECO_ROUTED_DEF), from which flow/eco_route_check.tcl takes the routed
-# nets' wiring. The held nets leave this session without regular wiring, so nothing else is read from that DEF.
+# ECO ROUTING WITH HELD NETS
+# Routes the nets that an ECO touched (CHEST_ECO_TOUCHED, one name a line) on the placed ECO's DEF (CHEST_ECO_DEF),
+# in a scratch database read from that DEF. Every other routed net is held: its wiring is copied to special wires
+# and the net made special, so the router keeps it exactly and routes the touched nets around it. (Held so in a
+# database read from .odb, the router crashed writing pin access points back.) The held nets that the router reports
+# a violation against are added to CHEST_ECO_RELEASED and the session stops; the next session, a new round from the
+# same DEF, routes them too (a second global route in one session left their guides unconnected, DRT-0218). The
+# scratch database is written as DEF (CHEST_ECO_ROUTED_DEF), from which the ECO's own database takes the routed nets'
+# wiring.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) { read_lef $lef }
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-set merged_def $::env(CHEST_ECO_MERGED).def
-set first_round [expr {![file exists $merged_def]}]
-read_def [expr {$first_round ? $::env(CHEST_ECO_DEF) : $merged_def}]
+read_def $::env(CHEST_ECO_DEF)
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 
 set touched {}
-set list_file [expr {$first_round ? $::env(CHEST_ECO_TOUCHED) : $::env(CHEST_ECO_REROUTE)}]
-set source [open $list_file]
-foreach name [split [read $source] \n] {
-  if {$name eq "" || [dict exists $touched $name]} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco_route_held: no net $name" }
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { error "eco_route_held: $name is a supply or special net" }
-  dict set touched $name $net
+set released 0
+foreach {list_file kind} [list $::env(CHEST_ECO_TOUCHED) touched $::env(CHEST_ECO_RELEASED) released] {
+  if {$kind eq "released" && ![file exists $list_file]} continue
+  set source [open $list_file]
+  foreach name [split [read $source] \n] {
+    if {$name eq "" || [dict exists $touched $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco_route_held: no net $name" }
+    dict set touched $name $net
+    if {$kind eq "released"} { incr released }
+  }
+  close $source
 }
-close $source
-utl::report "eco_route_held: [expr {$first_round ? "first round, the nets that the ECO touched" : "later round, the\
-  nets that the round before named"}]: [dict size $touched] from $list_file"
 
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -108,8 +101,7 @@ proc over_new_cell {x0 y0 x1 y1 layers} {
   return 0
 }
 
-# Holds a net, or returns 0 where its wiring lies over a new cell on a layer that the cell draws on. In later rounds
-# every such net has been routed once, around the new cells, and is held like the rest.
+# Holds a net, or returns 0 where its wiring lies over a new cell on a layer that the cell draws on
 proc hold {net} {
   global path path_shape path_itr
   set boxes {}
@@ -121,7 +113,7 @@ proc hold {net} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} { set via [$shape getVia] }
         lassign [$shape getViaXY] x y
-        if {$::first_round && [near_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        if {[near_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
           set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
           foreach box [$via getBoxes] {
             lappend layers [[$box getTechLayer] getName]
@@ -131,8 +123,7 @@ proc hold {net} {
         lappend boxes [list via $via $x $y]
       } else {
         set layer [$shape getTechLayer]
-        if {$::first_round && [over_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
-          [list [$layer getName]]]} {
+        if {[over_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [list [$layer getName]]]} {
           return 0
         }
         lappend boxes [list wire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -170,25 +161,6 @@ foreach net [$block getNets] {
 utl::report "eco_route_held: [dict size $touched] nets to route ($under of them over the $new_cells new cells),\
   [dict size $held] held"
 
-# Obstructions at the check's markers, a scratch-only device: none reaches the ECO's database
-set blockages 0
-if {!$first_round && [file exists $::env(CHEST_ECO_BLOCKAGES)]} {
-  set tech [ord::get_db_tech]
-  set source [open $::env(CHEST_ECO_BLOCKAGES)]
-  foreach line [split [read $source] \n] {
-    if {$line eq ""} continue
-    lassign $line layer_name x0 y0 x1 y1
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} { error "eco_route_held: no layer $layer_name in $::env(CHEST_ECO_BLOCKAGES)" }
-    # A marker's box can be a line; give it 2 nm in each direction
-    odb::dbObstruction_create $block $layer [expr {min($x0, $x1 - 2)}] [expr {min($y0, $y1 - 2)}] \
-      [expr {max($x1, $x0 + 2)}] [expr {max($y1, $y0 + 2)}]
-    incr blockages
-  }
-  close $source
-}
-utl::report "eco_route_held: $blockages obstructions at earlier check markers"
-
 source $::env(FASTROUTE_TCL)
 set drc_report $::env(REPORTS_DIR)/eco_route_held_drc.rpt
 dict for {name net} $touched {
@@ -200,31 +172,28 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_held_congesti
 # The count of violations falls for the first passes and then stays where a held net is in the way.
 detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
 
-# Every net that a violation names, routed or held, is routed in the next round. A violation between one net and
-# the obstructions at earlier markers is left out: the obstructions exist only here, and the check on the whole
-# database judges what is really there.
 set violations 0
-set obstructed 0
-set named {}
+set blocking {}
 set report [open $drc_report]
 foreach line [split [read $report] \n] {
   if {[string match "violation type:*" $line]} { incr violations }
-  if {![regexp {^\s*srcs:} $line]} continue
-  set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    if {[dict exists $held $name] || [dict exists $touched $name]} { lappend names $name }
-  }
-  if {[llength $names] == 1 && [string match "*obstruction:*" $line]} {
-    incr obstructed
-    continue
-  }
-  foreach name $names {
-    dict set named $name 1
+    if {[dict exists $held $name]} { dict set blocking $name 1 }
   }
 }
 close $report
-utl::report "eco_route_held: $violations violations, $obstructed of them between one net and obstructions,\
-  naming [dict size $named] nets"
+utl::report "eco_route_held: $violations violations, [dict size $blocking] held nets among them"
+if {$violations} {
+  if {![dict size $blocking]} {
+    error "eco_route_held: $violations routing violations among the routed nets"
+  }
+  set out [open $::env(CHEST_ECO_RELEASED) a]
+  foreach name [lsort [dict keys $blocking]] {
+    puts $out $name
+  }
+  close $out
+  error "eco_route_held: [dict size $blocking] held nets released for the next round"
+}
 
 set unrouted {}
 dict for {name net} $touched {
@@ -235,16 +204,15 @@ dict for {name net} $touched {
 if {[llength $unrouted]} {
   error "eco_route_held: [llength $unrouted] nets are not routed, such as [lindex $unrouted 0]"
 }
-utl::report "eco_route_held: [dict size $touched] nets routed"
+utl::report "eco_route_held: [dict size $touched] nets routed, $released of them released from hold"
 
+# Only the routed nets' wiring is read from here; the held nets go back to what they were for the DEF.
 dict for {name net} $held {
   release $net
 }
-foreach {file names} [list $::env(CHEST_ECO_ROUTED_NETS) [dict keys $touched] $::env(CHEST_ECO_NAMED) [dict keys $named]] {
-  set out [open $file w]
-  foreach name [lsort $names] {
-    puts $out $name
-  }
-  close $out
+set names [open $::env(CHEST_ECO_ROUTED_NETS) w]
+foreach name [lsort [dict keys $touched]] {
+  puts $names $name
 }
+close $names
 write_def $::env(CHEST_ECO_ROUTED_DEF)
