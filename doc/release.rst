@@ -12,12 +12,15 @@ Revision A
 - RTL frozen at commit 95df7d2, outline and pin order as frozen with it.
 - ``make signoff-a`` from a clean checkout of commit ee476ce with ``build/`` empty: SIGNOFF PASS (28 passed, the rest
   not applicable) in 3 h 07 min, and ``make signoff-own`` passed (6 of 6). Setup +12.7 ps at SS, hold +3.4 ps at SS
-  and +4.9 ps at FF. An earlier clean run of commit 71341db on another machine gave the same figures in 3 h 10 min.
-  Run record "Hold closure of revision A by Vt swap".
+  and +4.9 ps at FF. An earlier clean run of commit 71341db on another machine gave the same figures in 3 h 10 min,
+  and a later one, ``make signoff`` from a clean checkout of commit 7578877 moved forward during the run to commit
+  83f095f by changes to revision B's routing only, gave them again (3 h 44 min to the own checks, stopped before
+  revision B). Run record "Hold closure of revision A by Vt swap".
 - The hold ECO swaps 58 flops that launch the tightest hold paths to their RVT twins, with no cell moved and no wire
   changed.
 - Hand-off views: ``make handoff`` into ``build/handoff/revision_a``, from the signed-off database of that run
-  (10 min; ``chest_source.txt`` names commit 2f90eb4 and the database's SHA-256).
+  (10 min; ``chest_source.txt`` names commit 2f90eb4 and the database's SHA-256), and again from the later run's
+  database at commit 83f095f.
 
 Revision B
 ----------
@@ -35,6 +38,9 @@ Revision B
   want of a recorded row. A second run with ``--record`` wrote that row and failed only routing and drc. ``make revb-own`` passed (6 of 6).
 - Hand-off views: ``make handoff-revb`` into ``build/handoff/revision_b`` (12 min), from that database, which is not
   signed off.
+- Routing rounds that check the rerouted nets against the held ones with the router's ``check_drc`` were tried and
+  reverted: they did not close the spacing markers (run record "Revision B ECO on revision A's routed database",
+  "Spacing against held nets").
 
 Both revisions
 --------------

@@ -150,9 +150,29 @@ revision A's views with ``chest_source.txt`` naming commit 2f90eb4, a clean tree
 ``6_final.odb`` and ``6_final.gds``. ``make paths`` on this run wrote the same worst paths and association loop as
 ``runs/chest_paths.txt``.
 
+Third release run
+-----------------
+
+``make signoff`` from a clean clone of commit 7578877 with ``build/`` empty, at ``NUM_CORES`` = 8, on the same
+machine as the second, started 03:09. While revision A ran, the checkout was moved forward five times, to commit
+83f095f, by fast-forward pulls that changed only revision B's routing rounds (``eco/revb.mk`` and
+``flow/eco_route_*.tcl``, ``flow/eco_held_check.tcl``, ``flow/eco_revb_wires.tcl``, since reverted), none of which
+revision A's stages read. Revision B's routing rounds ran beside it in the development tree, so detailed routing took
+1 h 57 min (peak 43.7 GB, in part in swap). Revision A's part ended with the own checks at 06:53 (3 h 44 min); every
+sign-off and own-check figure equals the first two release runs', and its closed database's DEF equals the second
+run's byte for byte (the ``.odb`` files differ in their bytes)::
+
+    eco_hold: 58 flops swapped to RVT, 12 kept, 12 inputs within the margin after, 0 from registers below zero
+    SIGNOFF PASS chest: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks: 6 passed, 0 failed
+
+The run was then stopped as ``make`` went on to ``signoff-b``, since revision B's rounds could not have ended
+within the session; revision B's record is in :doc:`revb_eco`. ``make handoff`` then built revision A's views in
+the same checkout, at commit 83f095f.
+
 Not checked
 -----------
 
-- The lock check is not applicable in a checkout outside the project's own folder, in both release runs.
+- The lock check is not applicable in a checkout outside the project's own folder, in all three release runs.
 - The layout picture ``runs/chest_layout.png`` is from the first release run's database, which has the same cells and
   places. It was not drawn again.

@@ -111,6 +111,15 @@ macros. The record of each run names its RTL.
      - 0 router markers, 0 DRC markers
      - 31,529
 
+   * - :doc:`closure_hold_eco`, third release run
+     - GDS from a clean checkout with the hold ECO, whole sign-off run in both modes (SIGNOFF PASS)
+     - +12.7 (func, sign-off at SS)
+     - 0
+     - +4.9; +3.4 at SS (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 31,529
+
    * - :doc:`revb_eco`, release run
      - revision B ECO to GDS on the signed-off database, whole sign-off run in both modes (SIGNOFF FAIL)
      - +13.0 (func, sign-off at SS)
@@ -118,6 +127,14 @@ macros. The record of each run names its RTL.
      - +2.6; +1.8 at SS (func, sign-off at FF)
      - 0
      - 83 router markers, 58 DRC markers (corner spacing)
+     - 31,542
+   * - :doc:`revb_eco`, routing rounds with a check against held nets (reverted)
+     - revision B ECO to GDS on revision A's closed database, five rounds, whole sign-off run (SIGNOFF FAIL, lvs)
+     - +12.9 (func, sign-off at SS)
+     - 0
+     - +3.4; +2.7 at SS (func, sign-off at FF)
+     - 0
+     - 37 router markers, 20 DRC markers, 1 short
      - 31,542
 
 Other records: :doc:`assoc_claim_trace`, :doc:`revb_eco`, :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

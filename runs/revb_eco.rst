@@ -338,16 +338,121 @@ out of memory at 42.7 GB and was killed. The same window of revision A's signed-
 two-net markers in all in revision A. So the check after each round has to judge against revision A's markers, or
 take only the markers between a routed and a held net.
 
+Spacing against held nets
+-------------------------
+
+The router takes a held net as fixed special wiring. It reports shorts and spacing against it, but neither corner
+spacing nor end-of-line keep-out, so the rounds above ended at 0 violations while the sign-off run found 83 such
+markers, each between a net that the rounds routed and a net that they held.
+
+The check (``flow/eco_held_check.tcl`` in commits 7578877 to 2b12bc6, removed with the rounds that used it) runs the
+router's own ``drt::check_drc -box`` with every net as regular wiring, in windows of 54 x 48 um cut from the die,
+each window narrowed to the extent of the routed nets' shapes in it. On the first release run's database, in a
+session of its own at 8 threads, the 318 routed nets gave 8 windows, 2 min 13 s and 10.6 GB, and the markers that
+name a routed and a held net named the held net of every one of the 83 sign-off markers (compared by a script over
+the sign-off run's ``violations.txt``, not committed). Run on the whole die at once, the check had run out of memory
+at 42.7 GB.
+
+Four ways of using it were tried on revision A's closed database of the release run of commit 2f90eb4, with the
+placed patch of that run (the same SHA-256 as the development run's):
+
+- In the routing session, after releasing the held nets (commit cf116c6): 0 markers. The held nets have no regular
+  wiring left there; the round's DEF holds 320 routed nets.
+- In a session of its own on the placed database with the round's wiring copied in, releasing every held net that
+  shares a marker and routing all nets again from the placed patch (commit 7578877): 318, 393 and 468 nets routed
+  in rounds 2 to 4, with 75 held nets named after rounds 2 and 3. Each round's new wiring meets as many held nets as
+  the last, so this does not converge, and it was stopped.
+- Carrying each round's wiring into the next, so that a later round routes only the nets that a marker names, and
+  putting a routing obstruction on each marker's box so that the router does not take the same path again
+  (commits 0911c2e to c183812): the nets to route fell 56, 25, 14, 11, 5, 3, then rose to 7 and 9 around one spot of
+  the association region near (167.6, 66.3) um, where the obstructions piled up and the router could not keep clear
+  of them (46 violations against obstructions in a round of 7 nets).
+- Routing every net of the cells within 1 um of a marker that came back (commit 8dde809) sent 696 nets to the third
+  round after 15 markers came back, and was stopped.
+
+The last form (commits 83f095f and 2b12bc6, now reverted): after each round the check runs on the whole wiring as
+the round left it; the next round routes the routed nets beside a marker, with a one-round obstruction at each new
+marker, the nets on both sides of each of the router's own markers, and the nets of every marker that came back
+within 100 nm of an earlier one, which are routed again in every later round, together. A router violation between
+one net and obstructions only was not counted, since the obstructions exist only in the routing session. After five
+rounds the remaining markers went on into the database.
+
+Its run on the clean start (development tree, ``REVB_START`` at the closed database of the release run of commit
+2f90eb4, whose DEF equals that of this session's release run of revision A byte for byte). Rounds 1 and 2 ran with
+commit 8dde809; the run was then resumed at round 2's check with commit 83f095f, which changes only what happens to
+markers that come back, none of which round 1 had. Round times are with revision A's release run beside them, whose
+detailed routing pushed both into swap in rounds 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router violations (against obstructions only)
+     - Check markers (came back)
+     - Nets routed in every later round
+     - Time, routing and check
+   * - 1
+     - 291 (286 touched, 5 over new cells)
+     - 36 (0)
+     - 130 (0)
+     - 0
+     - 20 min, 3 min
+   * - 2
+     - 117
+     - 33 (23)
+     - 70 (15)
+     - 29
+     - 20 min, 3 min
+   * - 3
+     - 63
+     - 4 (3)
+     - 43 (13)
+     - 51
+     - 12 min, 2 min
+   * - 4
+     - 59
+     - 0
+     - 35 (13)
+     - 66
+     - 7 min, 2 min
+   * - 5
+     - 67
+     - 4 (3)
+     - 37 (15)
+     - 77
+     - 8 min, 2 min
+
+352 nets were routed in all. The markers fell to about 35 and stayed there: the nets routed in every round meet new
+held neighbours at the same places, so that set grows (29, 51, 66, 77) without closing. Among round 5's 37 markers
+were 27 of corner spacing, 8 of end-of-line spacing or keep-out on M4 and M5, one of metal spacing on M4 and one
+short on M2 between the rerouted ``u_assoc/_05817_`` and the held ``u_assoc/_00056_``. The router reported that
+short itself, naming both nets, so a sixth round would have routed them again; with five rounds it stayed.
+``scripts/check_revb_flop.py`` passed on the result (chain 7, the same leaf).
+
+The result was finished (fill, final report, GDS) and signed off in the development tree at commit 2b12bc6
+(``make revb-signoff`` with ``REVB_START`` as above, ``build/signoff/revb``, 38 min)::
+
+    FAIL  lvs          6 of 7 items passed, 606 s
+            fail shorts: 1 shorts: u_assoc/_00056_ to u_assoc/_05817_ on M2 at 163.314 67.887 um
+    SIGNOFF FAIL chest-revb (not signed off): 28 passed; failed: lvs; open: routing, drc; not applicable: antenna, rebuilt, levels
+
+Routing had 37 markers (against 83) and drc 20 (M2.S.6 3, M3.S.6 13, M4.S.2 2, M5.S.2 2, against 58). Frozen,
+equiv, slack, electrical, clocks and the ECO goals passed (156 cells added, 0 moved, 0 resized, 362 nets rerouted);
+setup +12.9 ps at SS, hold +2.7 ps at SS, +5.6 ps at TT and +3.4 ps at FF. ``make revb-own`` passed 6 of 6 on it,
+with ``HOLD_ECO_CELLS`` pointed at the start run's hold report, which the development tree lacks. Fewer markers, but
+a short that the delivered revision B does not have, and no way seen to close the rest within the session: the
+rounds were reverted (commit 7225d08), so that the committed ECO rebuilds the release run's revision B above.
+
 Open
 ----
 
 - Revision B's routing and drc: 83 and 58 corner and end-of-line spacing markers between rerouted and held nets
-  (pending rows ``chest-revb:routing`` and ``chest-revb:drc``). The fix not yet made is a check after each round:
-  ``drt::check_drc`` in windows around the routed nets, with every held net that shares a marker with a routed net
-  released to the next round, as the rounds already do for the router's own markers. The long touched nets
-  (``core_rst_n`` among them) need windows of their own, since the check does not fit in memory on the
-  whole die.
-- Revision B is not signed off, and its hand-off views come from this database.
+  (pending rows ``chest-revb:routing`` and ``chest-revb:drc``), on the database of the release run above, which the
+  committed ECO rebuilds. The check that finds them is known (section "Spacing against held nets"); a way of
+  routing that closes them is not. Not tried: holding nets in a form that the router checks corner spacing
+  against, and routing a whole region around the patch again with its boundary nets held.
+- Revision B is not signed off, and its hand-off views come from the release run's database.
 - The split of ``make signoff`` into ``signoff-a`` at ee476ce and ``signoff-b`` at 2f90eb4 in one checkout is not a
   single ``make signoff`` of one commit. Revision A's RTL, constraints, configuration and flow scripts are the same in
   both commits, and the Makefile differs only in variables of the own checks and in what ``signoff-b`` runs.

@@ -34,18 +34,25 @@ that is not signed off.
 RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
 1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
 
-Closed since the previous record: revision B's hold miss on the new flop's scan link, by five delay buffers that the
-ECO inserts until the link holds 10 ps at FF on the start's parasitics (`runs/revb_eco.rst`), and the hand-off of
-both revisions. Open, in `signoff/pending`: the estimator limitations (half-bin error, moved-bin fit, uneven
-spacing) and revision B's spacing markers (`chest-revb:routing`, `chest-revb:drc`). The ECO's router treats the held
-nets as fixed special wiring and does not apply corner spacing against them. The router's own `check_drc`, run on a
-window around the patch, reports markers of the same kinds at the same places in 40 s. It is not yet part of the
-ECO's routing rounds.
+A third clean run, `make signoff` from a clone of commit 7578877 moved forward during the run to commit 83f095f by
+changes to revision B's routing rounds only, signed off revision A again with the same figures (SIGNOFF PASS, own
+checks 6 of 6, `runs/closure_hold_eco.rst`, third release run), and `make handoff` built its views there. It was
+stopped before revision B.
+
+Closed since the previous record: nothing of revision B. Open, in `signoff/pending`: the estimator limitations
+(half-bin error, moved-bin fit, uneven spacing) and revision B's spacing markers (`chest-revb:routing`,
+`chest-revb:drc`). The ECO's router treats the held nets as fixed special wiring and does not apply corner spacing or
+end-of-line keep-out against them. The router's own `check_drc`, run in windows around the rerouted nets with every
+net as regular wiring, names the held net of all 83 sign-off routing markers in about 2 minutes. Routing rounds driven
+by that check were tried and reverted: rerouting the held side did not converge, and carrying each round's wiring
+with obstructions at the markers stalled at about 35 markers after five rounds and left one short
+(`runs/revb_eco.rst`, "Spacing against held nets"). The committed ECO is the one that built the delivered revision B.
 
 ## Targets and measured results
 
 Revision A figures come from `make signoff-a` started from a clean checkout of commit ee476ce with `build/` empty
-(`runs/closure_hold_eco.rst`, second release run), and the own-check rows from `make signoff-own` in that run.
+(`runs/closure_hold_eco.rst`, second release run), and the own-check rows from `make signoff-own` in that run; the
+third release run, of commit 7578877 moved to 83f095f, gave the same figures.
 Revision B figures come from `make signoff-b` in the same checkout at commit 2f90eb4 (`runs/revb_eco.rst`, release
 run) and `make revb-own` on its database. The routed association loop is from `make paths` and `make revb-paths` on
 those runs.
@@ -82,7 +89,6 @@ those runs.
 | Claim trace against the model | identical, cycle for cycle | identical on the workload, plain and restructured forms | equal to revision A with the bit clear | `make ci-claim-trace`, `runs/assoc_claim_trace.rst` |
 | Routed association loop, setup at SS | slack >= 0 | +376.2 ps | +374.1 ps | `make paths`, `runs/chest_paths.txt`; `make revb-paths`, `runs/chest_revb_paths.txt` |
 
-## Building and testing
 ## Building and testing
 
 The test command is `make ci`. In two groups side by side it runs the sign-off command's function checks (lock,
