@@ -166,8 +166,8 @@ run's byte for byte (the ``.odb`` files differ in their bytes)::
     SIGNOFF PASS chest: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     own checks: 6 passed, 0 failed
 
-The run was then stopped as ``make`` went on to ``signoff-b``, since revision B's rounds could not have ended
-within the session; revision B's record is in :doc:`revb_eco`. ``make handoff`` then built revision A's views in
+The run was then stopped as ``make`` went on to ``signoff-b``, since revision B's rounds would have run for hours
+more; revision B's record is in :doc:`revb_eco`. ``make handoff`` then built revision A's views in
 the same checkout, at commit 83f095f.
 
 Not checked

@@ -378,7 +378,7 @@ one net and obstructions only was not counted, since the obstructions exist only
 rounds the remaining markers went on into the database.
 
 Its run on the clean start (development tree, ``REVB_START`` at the closed database of the release run of commit
-2f90eb4, whose DEF equals that of this session's release run of revision A byte for byte). Rounds 1 and 2 ran with
+2f90eb4, whose DEF equals that of the third release run of revision A byte for byte). Rounds 1 and 2 ran with
 commit 8dde809; the run was then resumed at round 2's check with commit 83f095f, which changes only what happens to
 markers that come back, none of which round 1 had. Round times are with revision A's release run beside them, whose
 detailed routing pushed both into swap in rounds 1 and 2:
@@ -441,7 +441,7 @@ Routing had 37 markers (against 83) and drc 20 (M2.S.6 3, M3.S.6 13, M4.S.2 2, M
 equiv, slack, electrical, clocks and the ECO goals passed (156 cells added, 0 moved, 0 resized, 362 nets rerouted);
 setup +12.9 ps at SS, hold +2.7 ps at SS, +5.6 ps at TT and +3.4 ps at FF. ``make revb-own`` passed 6 of 6 on it,
 with ``HOLD_ECO_CELLS`` pointed at the start run's hold report, which the development tree lacks. Fewer markers, but
-a short that the delivered revision B does not have, and no way seen to close the rest within the session: the
+a short that the delivered revision B does not have, and no way seen yet to close the rest: the
 rounds were reverted (commit 7225d08), so that the committed ECO rebuilds the release run's revision B above.
 
 Open
