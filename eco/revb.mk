@@ -60,6 +60,12 @@ REVB_ECO_ENV = CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_DEF=$(REVB_RES
   CHEST_ECO_ROUTED_NETS=$(REVB_RESULTS)/eco_routed.txt CHEST_ECO_RELEASED=$(REVB_RESULTS)/eco_released.txt \
   CHEST_ECO_NEW_CELLS=$(REVB_RESULTS)/eco_new_cells.txt
 
+# The router's check then runs around the routed nets on the database, and the markers between them and other nets
+# are mended by lengthening wire ends or moving area patches (eco_spacing_check.tcl, eco_spacing_patch.tcl), in up
+# to four rounds; the fifth check must find none.
+REVB_SPACING_ENV = $(REVB_ECO_ENV) CHEST_ECO_PATCHED=$(REVB_RESULTS)/eco_patched.txt \
+  CHEST_ECO_SPACING_MARKERS=$(REVB_RESULTS)/eco_spacing_markers.txt CHEST_ECO_SPACING_PLAN=$(REVB_RESULTS)/eco_spacing_plan.txt
+
 revb-route: revb-patch
 	CHEST_ECO_START=$(abspath $(REVB_START)) CHEST_ECO_PATCH=$(abspath $(REVB_WORK)/patch.tcl) \
 	  $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_revb.tcl) RUN_LOG_NAME_STEM=eco_revb
@@ -72,7 +78,16 @@ revb-route: revb-patch
 	done
 	$(REVB_ECO_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_revb_wires.tcl) \
 	  RUN_LOG_NAME_STEM=eco_revb_wires
-	rm -f $(REVB_RESULTS)/eco_placed.def $(REVB_RESULTS)/eco_routed.def
+	cp $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/eco_unpatched.odb
+	rm -f $(REVB_RESULTS)/eco_spacing_plan.txt $(REVB_RESULTS)/eco_patched.txt
+	for round in 1 2 3 4 5; do \
+	  $(REVB_SPACING_ENV) CHEST_ECO_SPACING_FINAL=$$(test $$round -lt 5 || echo 1) $(REVB_ORFS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(abspath flow/eco_spacing_check.tcl) RUN_LOG_NAME_STEM=eco_spacing_check_$$round || exit 1; \
+	  test -s $(REVB_RESULTS)/eco_spacing_markers.txt || break; \
+	  $(REVB_SPACING_ENV) $(REVB_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_spacing_patch.tcl) \
+	    RUN_LOG_NAME_STEM=eco_spacing_patch_$$round || exit 1; \
+	done
+	rm -f $(REVB_RESULTS)/eco_placed.def $(REVB_RESULTS)/eco_routed.def $(REVB_RESULTS)/eco_unpatched.odb
 
 revb-finish: revb-route
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
