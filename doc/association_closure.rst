@@ -186,10 +186,11 @@ Routed slack
 ------------
 
 The slacks below are the worst setup slack at SS with extracted parasitics, from the release sign-off runs of both
-revisions in one checkout (revision A by ``make signoff-a`` at commit ee476ce, revision B by ``make signoff-b`` at
-commit 2f90eb4). The claim loop comes from ``make paths`` and ``make revb-paths``, the others from the endpoint
-slacks of each run's timing in mode func at SS. Revision B's run is not signed off, because of spacing markers
-between rerouted and held nets, but its timing passed.
+revisions. Revision A's are from ``make signoff-a`` at commit ee476ce; the later release runs of revision A gave the
+same figures, and the third and fourth the same closed database's DEF. Revision B's are from the signed-off run of
+``make signoff-b`` at commit 2ebb58a and ``make revb-signoff`` at commit 8ddf83e, and equal those of its earlier
+release run at commit 2f90eb4, whose database differed only by the spacing mends. The claim loop comes from ``make
+paths`` and ``make revb-paths``, the others from the endpoint slacks of each run's timing in mode func at SS.
 
 .. list-table::
    :header-rows: 1

@@ -293,7 +293,7 @@ other cells take their power from the sustained workload, at the typical corner.
    * - VDD
      - 3%
      - 1.38%
-     - within 1.98% (ir check passed)
+     - 1.38%
      - 1.57%
    * - VSS
      - 3%
@@ -303,7 +303,7 @@ other cells take their power from the sustained workload, at the typical corner.
    * - left for the chip, VDD and VSS
      -
      - 1.62%, 1.02%
-     - at least 1.02% on either rail
+     - 1.62%, 1.02%
      - 1.43%, 1.00%
 
 The earlier figures come from the run record *Rebuilt grid and scan output buffers at 12 tracks* in ``runs/``. That
@@ -412,12 +412,12 @@ tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* a
      - Revision B
      - Earlier run
    * - Commit of the views (``chest_source.txt``)
-     - 2f90eb4, from the database of ``make signoff-a`` at ee476ce
-     - 5bf385d, from the database of ``make signoff-b`` at 2f90eb4
+     - 8ddf83e, from the database of ``make signoff-a`` at 78ab52d
+     - 8ddf83e, from the database of ``make signoff-b`` at 2ebb58a
      -
    * - Sign-off verdict and run record
-     - SIGNOFF PASS; Hold closure of revision A by Vt swap (second release run)
-     - SIGNOFF FAIL on routing, drc and record; Revision B ECO on revision A's routed database (release run)
+     - SIGNOFF PASS; Hold closure of revision A by Vt swap (fourth release run)
+     - SIGNOFF PASS; Revision B ECO on revision A's routed database (release run of the spacing mends)
      -
    * - Setup slack, mode func, slow
      - +12.7 ps
@@ -437,7 +437,7 @@ tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* a
      - not recorded
    * - Static IR drop, VDD and VSS
      - 1.38%, 1.98%
-     - 1.98% on the worse rail
+     - 1.38%, 1.98%
      - 1.57%, 2.00%
    * - Power in the sustained workload
      - 162.3 mW

@@ -170,9 +170,24 @@ The run was then stopped as ``make`` went on to ``signoff-b``, since revision B'
 more; revision B's record is in :doc:`revb_eco`. ``make handoff`` then built revision A's views in
 the same checkout, at commit 83f095f.
 
+Fourth release run
+------------------
+
+``make signoff-a`` from a clean clone of commit 78ab52d with ``build/`` empty, at ``NUM_CORES`` = 8, on the same
+machine, started 09:23 and ended with the own checks at 12:57 (3 h 34 min; detailed routing 1 h 54 min, peak 45.9 GB,
+with nothing beside it). Every sign-off and own-check figure equals the first three release runs', and the closed
+database's DEF equals the third run's byte for byte (SHA-256 ``eb4678fb...``)::
+
+    eco_hold: 58 flops swapped to RVT, 12 kept, 12 inputs within the margin after, 0 from registers below zero
+    SIGNOFF PASS chest: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks: 6 passed, 0 failed
+
+Revision B was then built and signed off on this database in the same checkout (:doc:`revb_eco`, "Release run of the
+spacing mends"), and ``make handoff`` built revision A's views there at commit 8ddf83e, from this database.
+
 Not checked
 -----------
 
-- The lock check is not applicable in a checkout outside the project's own folder, in all three release runs.
+- The lock check is not applicable in a checkout outside the project's own folder, in all four release runs.
 - The layout picture ``runs/chest_layout.png`` is from the first release run's database, which has the same cells and
   places. It was not drawn again.

@@ -120,6 +120,15 @@ macros. The record of each run names its RTL.
      - 0 router markers, 0 DRC markers
      - 31,529
 
+   * - :doc:`closure_hold_eco`, fourth release run
+     - GDS from a clean checkout with the hold ECO, whole sign-off run in both modes (SIGNOFF PASS)
+     - +12.7 (func, sign-off at SS)
+     - 0
+     - +4.9; +3.4 at SS (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 31,529
+
    * - :doc:`revb_eco`, release run
      - revision B ECO to GDS on the signed-off database, whole sign-off run in both modes (SIGNOFF FAIL)
      - +13.0 (func, sign-off at SS)
@@ -135,6 +144,15 @@ macros. The record of each run names its RTL.
      - +3.4; +2.7 at SS (func, sign-off at FF)
      - 0
      - 37 router markers, 20 DRC markers, 1 short
+     - 31,542
+   * - :doc:`revb_eco`, release run of the spacing mends
+     - revision B ECO to GDS on the signed-off database with the spacing mends, whole sign-off run in both modes
+       (SIGNOFF PASS)
+     - +13.0 (func, sign-off at SS)
+     - 0
+     - +2.6; +1.8 at SS (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers
      - 31,542
 
 Other records: :doc:`assoc_claim_trace`, :doc:`revb_eco`, :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

@@ -19,7 +19,10 @@ latest occasion. The change is a script on revision A's routed database, ``make 
    gates, puts delay buffers on the new flop's scan link until it holds 10 ps at FF, and legalizes the new cells with
    every start cell locked. ``flow/eco_route_held.tcl`` then routes the
    touched nets in a scratch database with every other net held, in rounds, and ``flow/eco_revb_wires.tcl`` copies
-   their wiring back, fills, and writes ``6_1_fill.odb`` of the flow variant ``eco``.
+   their wiring back, fills, and writes ``6_1_fill.odb`` of the flow variant ``eco``. ``flow/eco_spacing_check.tcl``
+   then runs the router's check around the routed nets on that database, and ``flow/eco_spacing_patch.tcl`` mends
+   the spacing markers between them and other nets, in up to four rounds, after which the check must find none
+   (section "Spacing mends").
 #. ``revb-finish`` runs the flow's ``do-6_report do-gds`` on that variant, and ``revb-check`` runs
    ``scripts/check_revb_flop.py``.
 
@@ -444,15 +447,125 @@ with ``HOLD_ECO_CELLS`` pointed at the start run's hold report, which the develo
 a short that the delivered revision B does not have, and no way seen yet to close the rest: the
 rounds were reverted (commit 7225d08), so that the committed ECO rebuilds the release run's revision B above.
 
+
+Spacing mends
+-------------
+
+The markers of the release run above are all of one form: a wire end of one net on the track beside a wire end of
+another, the two ends diagonal to each other, closer than the layer's corner spacing (the router measures it as a
+square, under 20 nm along both axes on M2 and M3; the deck's M2.S.6 and M3.S.6 measure 20 nm corner to corner), and
+one end-of-line keep-out on M4, where the held net ``u_assoc/_05064_`` ends in a minimum-area patch of the router
+(a rectangle in its DEF wiring, which the database's path iterator does not return) 45 nm from the end of the
+rerouted ``u_assoc/_04072_``, against 48 nm needed. Rerouting does not close them (section "Spacing against held
+nets"), but each can be mended where it lies without moving any other wire:
+
+- A corner marker: one of the two wire ends is lengthened along its own track, by a rectangle of the wire's width
+  added to its net's wiring, until it passes the other end by 4 nm. The two wires then run side by side at the
+  tracks' pitch, which the layer's parallel spacing allows, and no corner faces the other. The end of the net that
+  the ECO routed grows first; if the check finds a marker again at that place or within 100 nm of the patch, the
+  next round grows the other net's end instead, and then both ends by half the gap each.
+- An end-of-line marker against an area patch: the patch moves to the other side of its point, at the same length,
+  so that the net keeps its minimum area, and the net's wiring is written again from its DEF text with the moved
+  rectangle.
+
+``flow/eco_spacing_check.tcl`` finds the markers with the router's ``drt::check_drc -box`` on the filled database,
+where every net is regular wiring, in windows of the die grid around the shapes of the routed and the patched nets
+(the windows of the earlier check). It keeps every marker that names one of those nets and writes the ones between
+two nets; a marker that names one net only lies within that net's own wiring and is logged, not mended (9 in each
+round below, 4 of them end-of-line markers at one place of ``u_assoc/_00131_`` on M4, which the sign-off runs did not
+count). ``flow/eco_spacing_patch.tcl`` keeps a plan of every place with the way tried and its rectangles, and each
+round applies the whole plan to the routed database as it was before any patch, so a way given up leaves nothing
+behind. After four rounds of patches, a fifth check that still finds a marker between two nets stops the make.
+
+The check was seen to fail: run with ``CHEST_ECO_SPACING_FINAL=1`` on the unpatched database of the release run of
+commit 2f90eb4 (development tree, 8 threads), it stopped with ``eco_spacing_check: 84 markers left between the ECO's
+wiring and another net`` and exit status 2.
+
+Release run of the spacing mends
+--------------------------------
+
+A clean clone of commit 78ab52d with ``build/`` empty, ``NUM_CORES`` = 8, on the machine of the second and third
+release runs of revision A. ``make signoff-a`` there signed off revision A a fourth time, started 09:23 and ended with
+the own checks at 12:57 (3 h 34 min, detailed routing 1 h 54 min with a peak of 45.9 GB)::
+
+    eco_hold: 58 flops swapped to RVT, 12 kept, 12 inputs within the margin after, 0 from registers below zero
+    SIGNOFF PASS chest: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks: 6 passed, 0 failed
+
+Every figure equals the earlier release runs', and the closed database's DEF equals the third run's byte for byte.
+The make went on to ``signoff-b`` at commit 78ab52d, which rebuilt the delivered revision B (the same two routing
+rounds, 318 nets) and whose sign-off run showed the same 58 drc markers before all runs on the machine were stopped
+at 13:56, before its verdict.
+
+The checkout was then moved on by fast-forward to commit 2ebb58a, which adds the spacing mends to ``revb-route`` and
+changes nothing that revision A's stages read, and ``make signoff-b`` ran again in it from 14:36. The ECO gave the
+same cells and routing rounds as the release run of commit 2f90eb4 (156 cells added, 11 removed, rounds of 291 and
+318 nets, 27 held nets released), and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Markers between two nets (check)
+     - Places in the plan, patches, nets patched
+     - Time, check and patch
+   * - 1
+     - 84: corner spacing 32 on M2, 48 on M3 and 1 on M4; end-of-line keep-out 3 on M4, at one place
+     - 81 (80 corner, 1 end-of-line), 81 (80 rectangles, the M4 area patch moved), 66
+     - 1 min 50 s, 9 s
+   * - 2
+     - 3 corner spacing (2 on M2, 1 on M3), each within 100 nm of a patch of round 1
+     - 81, 81, 66; the 4 places beside them moved on to their second way
+     - 2 min 5 s, 9 s
+   * - 3
+     - 0
+     -
+     - 1 min 55 s
+
+The 66 patched nets include 4 held nets (``u_assoc/_04581_``, ``u_assoc/_04823_``, ``u_assoc/_04908_`` and
+``u_assoc/_05064_``, the last for its moved area patch) and no clock net. A development run of the same scripts on
+the revision B database of the release run of commit 2f90eb4 gave the same rounds of patches (81 places on 66 nets,
+3 markers after the first round, none after the second).
+
+Revision B's database was at GDS at 15:17 (41 min from the start of ``make signoff-b``). Its sign-off run ended at
+16:00 in ``SIGNOFF FAIL chest-revb (not signed off): 28 passed; failed: routing, drc``, where each of the two fails
+was its only item: ``pending/*: nothing fails under the pending row chest-revb:routing: remove the row`` and the same
+for ``chest-revb:drc``. So the router's check and the deck found no marker. Commit 8ddf83e removed the two rows, the
+checkout was moved on to it, and ``make revb-signoff SIGNOFF_ARGS=--record`` ran the sign-off command again on the
+same database (``build/signoff/revb``, 16:06 to 16:41, 35 min)::
+
+    PASS  frozen       10 of 10 items passed, 403 s
+    PASS  lvs          7 of 7 items passed, 539 s
+    PASS  routing      6 of 6 items passed, 1768 s
+    PASS  drc          3 of 3 items passed, 1801 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS chest-revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+Record is not applicable in a run with ``--record``, which wrote the run's 19 figures into ``runs/signoff.csv``; they
+round to the row already there, so the file did not change. Routing found 0 violations, 0 shorts and 0 opens on
+126,086 signal nets, and the deck 0 markers outside the rules that stock blocks break too. Every figure of the timing
+equals the release run of commit 2f90eb4: setup +13.0 ps in func at SS (+557 ps in shift), hold +1.8 ps at SS, +5.3
+ps at TT and +2.6 ps at FF in both modes, port register skew 38.9 ps at SS, clock slew 42.7 ps at TT, IR drop VSS
+1.98% and VDD 1.38%, power 162.3 mW. The frozen check counted 156 cells added, 11 removed, 0 moved and 0 resized,
+and 333 nets rerouted (its own count, ``nets_rerouted``; the routing rounds routed 318 nets and the mends lengthened 4
+held nets, and the rest of the difference was not looked into).
+The worst endpoints and the routed association loop are in ``runs/chest_revb_paths.txt`` (``make revb-paths`` on
+this run), equal to the release run of commit 2f90eb4 but for the header.
+
+``make revb-own`` then passed 6 of 6 in the same checkout (scan shift through all 16 chains, chain 7 of 1,178 flops
+with the new flop; four-state reset; the same 58 RVT flops; pins; floorplan; SLVT 9.9% of 124,970 cells), and
+``make handoff`` and ``make handoff-revb`` built the views of both revisions there at commit 8ddf83e (10 and 11 min;
+revision B's ``chest_source.txt`` names the database's SHA-256 ``b33d1157...``).
+
 Open
 ----
 
-- Revision B's routing and drc: 83 and 58 corner and end-of-line spacing markers between rerouted and held nets
-  (pending rows ``chest-revb:routing`` and ``chest-revb:drc``), on the database of the release run above, which the
-  committed ECO rebuilds. The check that finds them is known (section "Spacing against held nets"); a way of
-  routing that closes them is not. Not tried: holding nets in a form that the router checks corner spacing
-  against, and routing a whole region around the patch again with its boundary nets held.
-- Revision B is not signed off, and its hand-off views come from the release run's database.
-- The split of ``make signoff`` into ``signoff-a`` at ee476ce and ``signoff-b`` at 2f90eb4 in one checkout is not a
-  single ``make signoff`` of one commit. Revision A's RTL, constraints, configuration and flow scripts are the same in
-  both commits, and the Makefile differs only in variables of the own checks and in what ``signoff-b`` runs.
+- The mends change only wire ends next to the ECO's wiring; the check that finds the markers is the router's, in
+  windows around the routed and patched nets, and does not look at the rest of the die, which the sign-off run's
+  routing check and the deck (on 108 of 540 windows, as in every sign-off run) judge.
+- 9 markers within single nets' own wiring (4 at one place of ``u_assoc/_00131_`` on M4, 4 of ``u_assoc/_03754_`` on
+  M2, one of ``net20203`` on M1) are logged by the check and not mended; the sign-off run's routing check and deck
+  found nothing there.
+- ``make signoff-a`` at commit 78ab52d, ``make signoff-b`` at commit 2ebb58a and ``make revb-signoff`` at commit
+  8ddf83e ran in one checkout moved forward by fast-forward, not as one ``make signoff`` of one commit. The commits
+  between them change only revision B's routing scripts and the pending list.

@@ -16,46 +16,40 @@ region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-Release 1.0 hands over revision A and revision B. Revision A is **signed off**. Revision B is **not signed off**:
-its only misses are 83 router markers and 58 DRC markers of corner-to-corner and end-of-line spacing between nets that
-its ECO rerouted and nets that it held.
+Release 1.0 hands over revision A and revision B, and both are **signed off** by the sign-off command (SIGNOFF PASS).
 
-Both come from one clean checkout with `build/` empty, on a new build machine. `make signoff-a` ran at commit ee476ce
-and took 3 h 07 min. It ended in SIGNOFF PASS (28 passed, the rest not applicable) and `make signoff-own` passed on
-the same database (6 of 6). The checkout was then moved on to commit 2f90eb4, which changes only revision B's ECO, its
-make targets and its sign-off configuration. `make signoff-b` there rebuilt revision B on that database in 43 min to
-GDS and ran its sign-off command, which ended in SIGNOFF FAIL (27 passed; failed routing, drc and record). Make stops
-there, so `make revb-own` was run next on its own and passed (6 of 6). Record failed only because `runs/signoff.csv`
-had no row for revision B yet. A second sign-off run of the same database with `--record` wrote that row, which is
-committed, and gave the same verdict on routing and drc. The hand-off views of both revisions were built by `make
-handoff` and `make handoff-revb` in the same checkout, from these databases. Revision B's views come from a database
-that is not signed off.
+Both come from one clean checkout with `build/` empty on the build machine, at `NUM_CORES` = 8. `make signoff-a` ran
+at commit 78ab52d and took 3 h 34 min. It ended in SIGNOFF PASS (28 passed, the rest not applicable), `make
+signoff-own` passed on the same database (6 of 6), and every figure and the closed database's DEF equal the earlier
+release runs' (`runs/closure_hold_eco.rst`, fourth release run). The checkout was then moved on to commit 2ebb58a,
+which adds the spacing mends to revision B's ECO and changes nothing that revision A's stages read. `make signoff-b`
+there rebuilt revision B on that database in 41 min to GDS; two rounds of mends left no spacing marker between the
+ECO's wiring and another net. Its sign-off run (43 min) failed only because nothing failed any more under the two
+pending rows of revision B's spacing markers, which commit 8ddf83e removed. `make revb-signoff` on the same database
+at 8ddf83e then ended in SIGNOFF PASS (29 passed, the rest not applicable) in 35 min, and `make revb-own` passed (6 of
+6) (`runs/revb_eco.rst`, release run of the spacing mends). `make handoff` and `make handoff-revb` built the views of
+both revisions in the same checkout at commit 8ddf83e, from these databases.
 
 RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
 1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
 
-A third clean run, `make signoff` from a clone of commit 7578877 moved forward during the run to commit 83f095f by
-changes to revision B's routing rounds only, signed off revision A again with the same figures (SIGNOFF PASS, own
-checks 6 of 6, `runs/closure_hold_eco.rst`, third release run), and `make handoff` built its views there. It was
-stopped before revision B.
-
-Closed since the previous record: nothing of revision B. Open, in `signoff/pending`: the estimator limitations
-(half-bin error, moved-bin fit, uneven spacing) and revision B's spacing markers (`chest-revb:routing`,
-`chest-revb:drc`). The ECO's router treats the held nets as fixed special wiring and does not apply corner spacing or
-end-of-line keep-out against them. The router's own `check_drc`, run in windows around the rerouted nets with every
-net as regular wiring, names the held net of all 83 sign-off routing markers in about 2 minutes. Routing rounds driven
-by that check were tried and reverted: rerouting the held side did not converge, and carrying each round's wiring
-with obstructions at the markers stalled at about 35 markers after five rounds and left one short
-(`runs/revb_eco.rst`, "Spacing against held nets"). The committed ECO is the one that built the delivered revision B.
+Closed since the previous record: revision B's routing and drc. The ECO routes its nets with every other net held as
+fixed special wiring, and the router applies neither corner spacing nor end-of-line keep-out against held wiring, so
+the earlier release run of revision B had 83 router and 58 DRC markers, each between a rerouted and a held net. The
+ECO now runs the router's own check around its nets on the filled database and mends each such marker where it lies,
+by lengthening one wire end past the other's along its track, or by moving a held net's area patch to the other side
+of its point (`runs/revb_eco.rst`, "Spacing mends"). Open, in `signoff/pending`: the estimator limitations (half-bin
+error, moved-bin fit, uneven spacing), with their figures.
 
 ## Targets and measured results
 
-Revision A figures come from `make signoff-a` started from a clean checkout of commit ee476ce with `build/` empty
-(`runs/closure_hold_eco.rst`, second release run), and the own-check rows from `make signoff-own` in that run; the
-third release run, of commit 7578877 moved to 83f095f, gave the same figures.
-Revision B figures come from `make signoff-b` in the same checkout at commit 2f90eb4 (`runs/revb_eco.rst`, release
-run) and `make revb-own` on its database. The routed association loop is from `make paths` and `make revb-paths` on
-those runs.
+Revision A figures come from `make signoff-a` started from a clean checkout of commit 78ab52d with `build/` empty
+(`runs/closure_hold_eco.rst`, fourth release run), and the own-check rows from `make signoff-own` in that run; the
+second and third release runs, of commits ee476ce and 7578877, gave the same figures.
+Revision B figures come from `make signoff-b` in the same checkout at commit 2ebb58a and `make revb-signoff` and
+`make revb-own` on its database at commit 8ddf83e (`runs/revb_eco.rst`, release run of the spacing mends). The routed
+association loop is from `make paths` on the second release run of revision A and `make revb-paths` on revision B's
+run.
 
 | Target | Limit | Revision A | Revision B | Commit, run |
 | --- | --- | --- | --- | --- |
@@ -73,9 +67,9 @@ those runs.
 | Synthesized cells | about 117,000 planned, ceiling 234,000 (first estimate 50,000) | 115,808 (107,598 without buffers and ties) | 116,050 (107,768) | sign-off size check |
 | Cells as placed | corrected estimate 117,000 | 124,825 (1.07 times; 2.5 times the first estimate) | 124,970 | sign-off placement figures; own checks |
 | ECO cells added and moved | 250 (revision B) | not applicable | 156 added (5 of them delay buffers), 0 moved, 0 resized, 11 removed | sign-off goals and frozen check of revision B |
-| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers | **83 router markers** (corner spacing, end-of-line keep-out) | sign-off routing check |
-| DRC, LVS, antennas | `signoff` | DRC 0 markers, LVS pass; the kit has no antenna rules | **DRC 58 markers** (M2.S.6, M3.S.6), LVS pass | sign-off drc and lvs checks |
-| Static IR drop per rail | 3% | VDD 1.38%, VSS 1.98% | 1.98% on the worse rail | sign-off ir check |
+| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers | met, 0 router markers | sign-off routing check |
+| DRC, LVS, antennas | `signoff` | DRC 0 markers, LVS pass; the kit has no antenna rules | DRC 0 markers, LVS pass | sign-off drc and lvs checks |
+| Static IR drop per rail | 3% | VDD 1.38%, VSS 1.98% | VDD 1.38%, VSS 1.98% | sign-off ir check |
 | Power in the workload | stated only | 162.3 mW | 162.3 mW | sign-off power check |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | 99.8% and 99.3% | sign-off coverage check |
 | Mutants caught | sign-off bar | 96.7% | 96.7%, faults 3 of 3 | sign-off mutants and faults checks |
