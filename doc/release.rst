@@ -39,6 +39,8 @@ Revision B
   250). ``make revb-own`` passed (6 of 6).
 - Hand-off views: ``make handoff-revb`` into ``build/handoff/revision_b`` (11 min) at commit 8ddf83e, from that
   database.
+- ``make signoff-b`` once more, whole, at commit 8ddf83e in the same checkout: 1 h 29 min, a database with the same
+  bytes as the one above (``.odb`` and DEF), SIGNOFF PASS (30 passed, record included) and ``make revb-own`` 6 of 6.
 
 Both revisions
 --------------

@@ -557,6 +557,21 @@ with the new flop; four-state reset; the same 58 RVT flops; pins; floorplan; SLV
 ``make handoff`` and ``make handoff-revb`` built the views of both revisions there at commit 8ddf83e (10 and 11 min;
 revision B's ``chest_source.txt`` names the database's SHA-256 ``b33d1157...``).
 
+``make signoff-b`` then ran once more, whole, in the same checkout at commit 8ddf83e, from 16:48 to 18:17 (1 h 29 min;
+49 min to GDS, with the routing rounds taking 17 and 10 min). It rebuilt revision B from committed files on the same
+revision A database: the same rounds of routing and of mends (84, 3 and 0 markers; 81 places, 81 patches on 66 nets),
+and a database whose ``.odb`` and DEF are byte for byte those of the run above (SHA-256 ``b33d1157...`` and
+``8fc538c7...``; the GDS bytes differ). Its sign-off run and own checks::
+
+    check_revb_flop: scan chain 7, flop 1100 of 1178, after u_regs/u_core.cfg_gate[1]$_SDFF_PN1_; gate width registers on it: 4
+    check_revb_flop: PASS
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS chest-revb: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    own checks: 6 passed, 0 failed
+
+So ``make signoff-b`` of one commit ends in SIGNOFF PASS, with record now compared with the committed row and passed.
+The hand-off views built before this run come from a database with the same bytes.
+
 Open
 ----
 
@@ -566,6 +581,6 @@ Open
 - 9 markers within single nets' own wiring (4 at one place of ``u_assoc/_00131_`` on M4, 4 of ``u_assoc/_03754_`` on
   M2, one of ``net20203`` on M1) are logged by the check and not mended; the sign-off run's routing check and deck
   found nothing there.
-- ``make signoff-a`` at commit 78ab52d, ``make signoff-b`` at commit 2ebb58a and ``make revb-signoff`` at commit
-  8ddf83e ran in one checkout moved forward by fast-forward, not as one ``make signoff`` of one commit. The commits
-  between them change only revision B's routing scripts and the pending list.
+- ``make signoff-a`` at commit 78ab52d and ``make signoff-b`` at commit 8ddf83e ran in one checkout moved forward by
+  fast-forward, not as one ``make signoff`` of one commit. The commits between them change only revision B's routing
+  scripts and the pending list, which revision A's stages do not read.

@@ -28,7 +28,9 @@ ECO's wiring and another net. Its sign-off run (43 min) failed only because noth
 pending rows of revision B's spacing markers, which commit 8ddf83e removed. `make revb-signoff` on the same database
 at 8ddf83e then ended in SIGNOFF PASS (29 passed, the rest not applicable) in 35 min, and `make revb-own` passed (6 of
 6) (`runs/revb_eco.rst`, release run of the spacing mends). `make handoff` and `make handoff-revb` built the views of
-both revisions in the same checkout at commit 8ddf83e, from these databases.
+both revisions in the same checkout at commit 8ddf83e, from these databases. `make signoff-b` then ran once more,
+whole, at commit 8ddf83e (1 h 29 min): it rebuilt a revision B database with the same bytes (`.odb` and DEF) and
+ended in SIGNOFF PASS (30 passed, record included) with `make revb-own` 6 of 6.
 
 RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
 1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
@@ -47,7 +49,8 @@ Revision A figures come from `make signoff-a` started from a clean checkout of c
 (`runs/closure_hold_eco.rst`, fourth release run), and the own-check rows from `make signoff-own` in that run; the
 second and third release runs, of commits ee476ce and 7578877, gave the same figures.
 Revision B figures come from `make signoff-b` in the same checkout at commit 2ebb58a and `make revb-signoff` and
-`make revb-own` on its database at commit 8ddf83e (`runs/revb_eco.rst`, release run of the spacing mends). The routed
+`make revb-own` on its database at commit 8ddf83e, and again from a whole `make signoff-b` at 8ddf83e, which rebuilt
+the same database (`runs/revb_eco.rst`, release run of the spacing mends). The routed
 association loop is from `make paths` on the second release run of revision A and `make revb-paths` on revision B's
 run.
 
