@@ -23,14 +23,17 @@ add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing $grid_m8_spac
 add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing -pitch $grid_m9_pitch \
   -offset $grid_m9_offset -extend_to_boundary
 
-add_pdn_connect -grid core -layers {M1 M2}
+# Sparse cuts for the router's sake. It keeps each worker's copy of the fixed shapes until a batch of a quarter of the
+# die's workers ends, so its memory follows the cut count: with pdngen's dense arrays (V1 every 36 nm along each row,
+# up to 306 cuts at a strap crossing) it passed 45 GB. The drop through these vias is small beside the rails' own.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The deck wants 45 nm between V6 cuts and pdngen puts them 34 nm apart; V8 arrays need a wider pitch too.
+# The deck wants 45 nm between V6 cuts and pdngen puts them 34 nm apart. V8 cuts must be at least 0.114 um apart.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.312
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.342
 
 # MACRO GRIDS
 # The SRAMs' supply pins run on M4 under the core's M5 straps, which take them with V4. A regfile is only 8.4 um
