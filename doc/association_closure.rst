@@ -11,7 +11,7 @@ slack. The rules of association are in the specification, section Association.
 Why the loop stays one cycle
 ----------------------------
 
-We kept the loop in one cycle for two reasons.
+The loop stays in one cycle for two reasons.
 
 - Each claim must mark its track as taken before the next tap chooses. The nearest free track of a tap depends on
   every claim before it, so the choice cannot start before the previous one has ended.
@@ -93,7 +93,7 @@ Claim trace
 The association unit test (``python3 tests/unit/assoc/run.py``) plays tap lists through both forms of the unit and
 compares, cycle for cycle, the claim trace (cycle, tap, track, kind), the fit list, the release and start cycles and
 the track registers with the reference model. The tap lists are random, a realistic sequence of four contexts whose
-paths drift, appear and vanish, and a sequence for the narrow gate enable. We ran it at commit 11d1e27 with 12
+paths drift, appear and vanish, and a sequence for the narrow gate enable. It was run at commit 11d1e27 with 12
 tracks.
 
 .. list-table::
