@@ -5,7 +5,7 @@ FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/chest/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/chest/base
 # Detailed routing repeats exactly only at one thread count, so the count is pinned. Its memory barely follows the
-# count (runs/router_memory.rst).
+# count (run record "Detailed-router memory").
 NUM_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin.

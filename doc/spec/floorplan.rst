@@ -164,7 +164,7 @@ if they are wide. M8 and M9 are as wide as the rules allow (2.0 um) and reach th
 The rails meet at a V1 cut every 0.54 um, and the V7 and V8 arrays at strap crossings hold 14 and 36 cuts (pitches
 of 0.312 and 0.342 um). pdngen's default is a dense array wherever two shapes of a net overlap, which gave each row
 of rails 7,416 V1 cuts and each M8 and M9 crossing 306 V8 cuts, 5.5 million cuts in all. The detailed router's memory
-follows that count, and with the dense arrays it passed the build machine's 47 GiB (``runs/router_memory.rst``).
+follows that count, and with the dense arrays it passed the build machine's 47 GiB (run record "Detailed-router memory").
 The current through one of these cuts is small, so the sparser arrays add little drop beside the rails' own.
 
 The SoC feeds the block through 16 um bumps with each rail on a 50 um grid, VSS offset by half a pitch in both
