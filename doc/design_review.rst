@@ -202,3 +202,38 @@ fixes and the runs that cover them are listed here.
      - A flop may be RVT only where the hold ECO's report names it, and a swap stands only with 50 ps of setup left on
        every path that the flop launches or captures.
      - ``scripts/check_vt.py`` with the hold ECO's report (``make own-vt``); slack check of the sign-off run
+
+Release 1.0
+-----------
+
+Release 1.0 (commit eb8214c) was built once with ``make signoff`` from a clean checkout on a machine of 15 cores and
+47 GiB without swap, and its documents were read against the run records. These findings came from that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 24
+     - The release build did not finish without swap. Detailed routing was killed for memory after 2 h 23 min at 49.0 GB
+       resident (8 threads), in its second pass. The router grew from 3.8 GB after pin access to 42 GB by the end of its
+       first pass, and fewer threads (row 22) did not change that.
+     - serious
+     - Measured on a copy of the global-routed database, one factor at a time: the memory follows the grid's via cuts,
+       not the thread count or the allocator. The grid's V1, V7 and V8 connections now use wider cut pitches, which
+       leave 7% of their 5.5 million cuts, and every stage of the release build is traced for resident memory.
+     - run record "Detailed-router memory"; the memory trace of the release run of 1.0.1
+   * - 25
+     - The records that a reader checks figures against disagreed or left things out. Revision A's sign-off record still
+       held the first routed run's figures (power 162.9 mW, against 162.3 mW in the release runs), since the record
+       check passes within 2%. The README gave DRC as 0 markers without saying that the deck checks a sample of the
+       die's windows. The association closure note was written in the first person.
+     - moderate
+     - Both revisions' figures are recorded from the release run. The README and the release note give the deck's
+       coverage beside the DRC figure and the router's whole-die check beside it. The closure note is worded as the
+       other documents are.
+     - reading of the README, the release note and the closure note against ``runs/signoff.csv`` and the run records

@@ -214,7 +214,8 @@ Power grid and IR drop
 ----------------------
 
 The grid is one pattern over cells and macros, from the M1 and M2 rails to an M8 and M9 mesh that reaches the die edge
-(:doc:`Floorplan <spec/floorplan>`, section Power grid).
+(:doc:`Floorplan <spec/floorplan>`, section Power grid). The rails meet at a V1 cut every 0.54 um, and strap
+crossings from M7 up take V7 and V8 arrays of 14 and 36 cuts.
 
 .. list-table::
    :header-rows: 1
@@ -292,23 +293,24 @@ other cells take their power from the sustained workload, at the typical corner.
      - Earlier run
    * - VDD
      - 3%
-     - 1.38%
-     - 1.38%
+     - 1.70%
+     - 1.70%
      - 1.57%
    * - VSS
      - 3%
-     - 1.98%
-     - 1.98%
+     - 2.35%
+     - 2.35%
      - 2.00%
    * - left for the chip, VDD and VSS
      -
-     - 1.62%, 1.02%
-     - 1.62%, 1.02%
+     - 1.30%, 0.65%
+     - 1.30%, 0.65%
      - 1.43%, 1.00%
 
 The earlier figures come from the run record *Rebuilt grid and scan output buffers at 12 tracks* in ``runs/``. That
 grid had M7 straps of 1.9 um, which broke the deck's maximum width. The grid above has M7 straps of 0.608 um at three
-times the density instead. Revision B keeps revision A's grid and differs from it by 156 cells.
+times the density instead. Release 1.0.1 thinned the V1, V7 and V8 arrays for the detailed router's memory, which
+raised revision A's drop from 1.38% and 1.98% in release 1.0. Revision B keeps revision A's grid.
 
 Hand-off views
 --------------
@@ -400,8 +402,8 @@ when the pin order differs from the frozen one.
 Figures from the final runs
 ---------------------------
 
-The revision A and B columns come from the sign-off runs of the databases that are handed over, both in one clean
-checkout on one machine. The earlier figures are from the run record *Rebuilt grid and scan output buffers at 12
+The revision A and B columns come from the sign-off runs of the databases that are handed over, both from the one
+``make signoff`` of release 1.0.1 in a clean checkout of commit f2e30ca. The earlier figures are from the run record *Rebuilt grid and scan output buffers at 12
 tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* at global routing.
 
 .. list-table::
@@ -412,12 +414,12 @@ tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* a
      - Revision B
      - Earlier run
    * - Commit of the views (``chest_source.txt``)
-     - 8ddf83e, from the database of ``make signoff-a`` at 78ab52d
-     - 8ddf83e, from the database of ``make signoff-b`` at 2ebb58a
+     - f2e30ca, from the database of ``make signoff`` at f2e30ca
+     - f2e30ca, from the database of ``make signoff`` at f2e30ca
      -
    * - Sign-off verdict and run record
-     - SIGNOFF PASS; Hold closure of revision A by Vt swap (fourth release run)
-     - SIGNOFF PASS; Revision B ECO on revision A's routed database (release run of the spacing mends)
+     - SIGNOFF PASS; Detailed-router memory (release run of 1.0.1)
+     - SIGNOFF PASS; Detailed-router memory (release run of 1.0.1)
      -
    * - Setup slack, mode func, slow
      - +12.7 ps
@@ -436,8 +438,8 @@ tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* a
      - +2.6 ps
      - not recorded
    * - Static IR drop, VDD and VSS
-     - 1.38%, 1.98%
-     - 1.38%, 1.98%
+     - 1.70%, 2.35%
+     - 1.70%, 2.35%
      - 1.57%, 2.00%
    * - Power in the sustained workload
      - 162.3 mW

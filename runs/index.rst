@@ -154,5 +154,32 @@ macros. The record of each run names its RTL.
      - 0
      - 0 router markers, 0 DRC markers
      - 31,542
+   * - :doc:`router_memory`, first pass of detailed routing on a copy of the global-routed database, one factor at a
+       time (eleven runs)
+     - 10% to 30% of the first pass, then stopped
+     - none
+     - none
+     - none
+     - none
+     - none (6,625 markers at 30%, as before)
+     - 31,529
+   * - :doc:`router_memory`, release run of 1.0.1, revision A
+     - GDS from a clean checkout with the thinned grid vias and the hold ECO, whole sign-off run in both modes
+       (SIGNOFF PASS)
+     - +12.7 (func, sign-off at SS)
+     - 0
+     - +4.9; +3.4 at SS (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 31,529
+   * - :doc:`router_memory`, release run of 1.0.1, revision B
+     - revision B ECO to GDS on the release run's closed database, with the spacing mends, whole sign-off run in
+       both modes (SIGNOFF PASS)
+     - +13.0 (func, sign-off at SS)
+     - 0
+     - +2.6; +1.8 at SS (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 31,542
 
 Other records: :doc:`assoc_claim_trace`, :doc:`revb_eco`, :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

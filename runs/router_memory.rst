@@ -144,3 +144,132 @@ straps that the bump feed points sit on. With the fix the first tenth of the pas
 The current through one V1 cut is that of the cells between two cuts of a rail, and a V7 or V8 array carries a
 share of one bump's current, so the sparser arrays add little drop beside the rails' own. The release run's IR
 figures below bear that out.
+
+Release run of 1.0.1
+--------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran from a clean clone of commit f2e30ca with ``build/`` empty,
+on a machine of 15 cores and 47 GiB with swap turned off (``swapoff -a``), under ``scripts/memory_trace.py``, which
+sampled the resident memory of the whole process tree every 5 s. It started at 23:22. The flow's own time lines give
+each flow step, and the trace gives the total of every process running at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak resident, GB
+   * - synthesis to global route
+     - 38 min
+     - 3.7 (global route)
+   * - detailed route
+     - 1 h 31 min (1 h 54 min before)
+     - 30.8 (45.9 before, with swap)
+   * - fill, final report, GDS, hold ECO and its final report
+     - 14 min
+     - 3.7
+   * - sign-off run of revision A (``-j 8``)
+     - 31 min
+     - 10.9, all checks together
+   * - own checks of revision A
+     - 6 min
+     - 1.9
+   * - revision B: patched RTL, synthesis, cones, ECO cells
+     - 9 min
+     - 3.4
+   * - revision B: two routing rounds with the other nets held
+     - 24 min
+     - 9.4
+   * - revision B: spacing checks and mends, final report, GDS
+     - 8 min
+     - 7.4
+   * - sign-off run of revision B (``-j 8``)
+     - 31 min
+     - 13.2, all checks together
+   * - own checks of revision B
+     - 5 min
+     - 1.9
+   * - ``make signoff``, whole
+     - 4 h 18 min, 23:22 to 03:41
+     - 30.8
+
+A GB here is a million of the kilobytes (1,024 bytes) that the flow's time lines and ``/proc`` give, as in the
+earlier records. The make ended with exit status 0. ``make handoff``, run beside revision B's stages once revision A
+was signed off, took 11.5 min at 3.1 GB, and ``make handoff-revb`` ran after the make (10.6 min, 3.1 GB).
+
+The router's lines, against those quoted at the top::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:01:20, memory = 10046.01 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:02:41, memory = 16279.83 (MB).
+        Completing 30% with 6625 violations.
+        elapsed time = 00:04:12, memory = 19545.20 (MB).
+    ...
+        Completing 100% with 21726 violations.
+        elapsed time = 00:24:19, memory = 27059.35 (MB).
+    ...
+    [INFO DRT-0267] cpu time = 10:40:15, elapsed time = 01:24:31, memory = 27298.63 (MB), peak = 30056.89 (MB)
+
+Every marker count of every pass equals the fourth release run's, down to 0 after the last. The signal routing did
+not change: the NETS and COMPONENTS sections of the routed DEF, before and after the hold ECO, are the same bytes as
+in the fourth release run, and only the grid's special wiring differs. The hold ECO swapped the same 58 flops, and
+revision A's sign-off run gave the same timing::
+
+    eco_hold: 58 flops swapped to RVT, 12 kept, 12 inputs within the margin after, 0 from registers below zero
+    SIGNOFF PASS chest: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    own checks: 6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision A
+     - Release 1.0 (fourth release run, 78ab52d)
+     - Release 1.0.1 (f2e30ca)
+   * - Setup at SS, mode func
+     - +12.7 ps
+     - +12.7 ps
+   * - Hold at SS, TT and FF
+     - +3.4, +5.4, +4.9 ps
+     - +3.4, +5.4, +4.9 ps
+   * - Static IR drop, VDD and VSS
+     - 1.38%, 1.98%
+     - 1.70%, 2.35%
+   * - Power in the workload
+     - 162.3 mW
+     - 162.3 mW
+   * - Router markers, DRC markers (108 of 540 windows)
+     - 0, 0
+     - 0, 0
+   * - Vias in signal routing
+     - 1,228,217
+     - 1,228,217
+
+The drop grew by 0.32 points on VDD and 0.37 on VSS, at the same two macros as before (the 64-word regfile in the
+south-west corner for VSS and a reorder buffer for VDD), whose current comes down through the thinned V7 and V8
+arrays. The same grid drawn on the fourth release run's closed database gave the same two figures before this run.
+
+Revision B was rebuilt by its ECO script on this database with the same result as in release 1.0: 156 cells added
+and 11 removed, routing rounds of 291 and 318 nets (27 held nets released), and spacing checks of 84, 3 and 0
+markers between the ECO's wiring and another net::
+
+    eco_revb: 156 cells added, 11 removed
+    eco_spacing_check: 0 markers between the ECO's wiring and another net, 9 within one net's own wiring (not mended)
+    SIGNOFF PASS chest-revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    own checks: 6 passed, 0 failed
+
+Its figures equal release 1.0's but for the grid: setup +13.0 ps at SS, hold +1.8 ps at SS, +5.3 at TT and +2.6 at
+FF, port skew 38.9 ps, power 162.3 mW, 0 router and 0 DRC markers, and IR drop 1.70% on VDD and 2.35% on VSS. Both
+sign-off runs recorded their figures in ``runs/signoff.csv`` (``--record``), which replaced revision A's rows from the
+first routed run.
+
+Not checked
+-----------
+
+- The lock check is not applicable in a checkout outside the project's own folder.
+- The release checkout's only change during the run was ``runs/signoff.csv``, written by ``--record``, so the views'
+  source files name commit f2e30ca "with uncommitted changes". The recorded file is committed after the run.
+- The layout picture ``runs/chest_layout.png`` was not drawn again. The cells, their places and the signal routing are
+  those of release 1.0, and only the grid's via cuts differ.
+- Guides were not varied in the measurements, and the heap trace covers only the start of the first batch.

@@ -3,20 +3,20 @@ chest,bench_latency_cycles,3851
 chest,bench_occasion_cycles,4288
 chest,bench_same_context_cycles,5356
 chest,bench_tracks,12
-chest,cell_area_um2,17530.3
+chest,cell_area_um2,17520.1
 chest,core_area_um2,50746.8
 chest,die_area_um2,51738.7
 chest,excepted_endpoints,352
 chest,exceptions,11
-chest,hold_slack_ns,-0.001614
+chest,hold_slack_ns,0.003386
 chest,latency_margin_cycles,1269
 chest,max_delays_ns,1
 chest,period_ns,1.01725
-chest,power_mw,162.916
-chest,setup_slack_ns,0.016453
-chest,synth_cells,117070
-chest,timed_endpoints,74490
-chest,wire_length_um,642356
+chest,power_mw,162.276
+chest,setup_slack_ns,0.012679
+chest,synth_cells,115808
+chest,timed_endpoints,74358
+chest,wire_length_um,640841
 chest-revb,bench_latency_cycles,3851
 chest-revb,bench_occasion_cycles,4288
 chest-revb,bench_same_context_cycles,5356

@@ -16,43 +16,37 @@ region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-Release 1.0 hands over revision A and revision B, and both are **signed off** by the sign-off command (SIGNOFF PASS).
+Release 1.0.1 hands over revision A and revision B, and both are **signed off** by the sign-off command (SIGNOFF PASS).
 
-Both come from one clean checkout with `build/` empty on the build machine, at `NUM_CORES` = 8. `make signoff-a` ran
-at commit 78ab52d and took 3 h 34 min. It ended in SIGNOFF PASS (28 passed, the rest not applicable), `make
-signoff-own` passed on the same database (6 of 6), and every figure and the closed database's DEF equal the earlier
-release runs' (`runs/closure_hold_eco.rst`, fourth release run). The checkout was then moved on to commit 2ebb58a,
-which adds the spacing mends to revision B's ECO and changes nothing that revision A's stages read. `make signoff-b`
-there rebuilt revision B on that database in 41 min to GDS; two rounds of mends left no spacing marker between the
-ECO's wiring and another net. Its sign-off run (43 min) failed only because nothing failed any more under the two
-pending rows of revision B's spacing markers, which commit 8ddf83e removed. `make revb-signoff` on the same database
-at 8ddf83e then ended in SIGNOFF PASS (29 passed, the rest not applicable) in 35 min, and `make revb-own` passed (6 of
-6) (`runs/revb_eco.rst`, release run of the spacing mends). `make handoff` and `make handoff-revb` built the views of
-both revisions in the same checkout at commit 8ddf83e, from these databases. `make signoff-b` then ran once more,
-whole, at commit 8ddf83e (1 h 29 min): it rebuilt a revision B database with the same bytes (`.odb` and DEF) and
-ended in SIGNOFF PASS (30 passed, record included) with `make revb-own` 6 of 6.
+One `make signoff` from a clean checkout of commit f2e30ca, with `build/` empty and `NUM_CORES` = 8, on a machine of
+15 cores and 47 GiB with swap turned off, built both revisions to GDS and signed them off. Revision A's sign-off run
+ended in SIGNOFF PASS (27 passed, the rest not applicable) and `make signoff-own` passed (6 of 6). Revision B's
+ended in SIGNOFF PASS (29 passed, the rest not applicable) and `make revb-own` passed (6 of 6). The whole make
+took 4 h 18 min, and its largest stage, detailed routing, peaked at 30.8 GB resident. Both revisions' figures in
+`runs/signoff.csv` come from this run. `make handoff` and `make handoff-revb` built the views of both revisions in the same checkout, from these
+databases (run record *Detailed-router memory*, release run of 1.0.1).
+
+Release 1.0.1 changes only the power grid's via arrays. Release 1.0 could not be rebuilt on a machine without swap,
+since detailed routing grew to 49 GB. Measured one factor at a time, the router's memory followed the grid's 5.5
+million via cuts, not the thread count or the allocator. The rails now meet at a V1 cut every 0.54 um instead of
+every 36 nm, and the V7 and V8 arrays at strap crossings hold 14 and 36 cuts instead of 208 and 306. Detailed routing
+then peaked at 30.8 GB in 1 h 31 min, against 45.9 GB in 1 h 54 min, and routed every signal net exactly as before.
+Static IR drop rose from 1.98% to 2.35% on VSS and from 1.38% to 1.70% on VDD, within the 3% limit.
 
 RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
 1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
 
-Closed since the previous record: revision B's routing and drc. The ECO routes its nets with every other net held as
-fixed special wiring, and the router applies neither corner spacing nor end-of-line keep-out against held wiring, so
-the earlier release run of revision B had 83 router and 58 DRC markers, each between a rerouted and a held net. The
-ECO now runs the router's own check around its nets on the filled database and mends each such marker where it lies,
-by lengthening one wire end past the other's along its track, or by moving a held net's area patch to the other side
-of its point (`runs/revb_eco.rst`, "Spacing mends"). Open, in `signoff/pending`: the estimator limitations (half-bin
-error, moved-bin fit, uneven spacing), with their figures.
+Open, in `signoff/pending`: the estimator limitations (half-bin error, moved-bin fit, uneven spacing), with their
+figures.
 
 ## Targets and measured results
 
-Revision A figures come from `make signoff-a` started from a clean checkout of commit 78ab52d with `build/` empty
-(`runs/closure_hold_eco.rst`, fourth release run), and the own-check rows from `make signoff-own` in that run; the
-second and third release runs, of commits ee476ce and 7578877, gave the same figures.
-Revision B figures come from `make signoff-b` in the same checkout at commit 2ebb58a and `make revb-signoff` and
-`make revb-own` on its database at commit 8ddf83e, and again from a whole `make signoff-b` at 8ddf83e, which rebuilt
-the same database (`runs/revb_eco.rst`, release run of the spacing mends). The routed
+Both revisions' figures come from the release run of 1.0.1, one `make signoff` from a clean checkout of commit
+f2e30ca (run record *Detailed-router memory*, release run of 1.0.1): the sign-off rows from its two sign-off runs,
+recorded in `runs/signoff.csv`, and the own-check rows from `make signoff-own` and `make revb-own` in it. The routed
 association loop is from `make paths` on the second release run of revision A and `make revb-paths` on revision B's
-run.
+release run of 1.0. Revision A's signal routing has not changed since: the routed DEF's nets and components in the
+release run of 1.0.1 are the same bytes as in the fourth release run of 1.0.
 
 | Target | Limit | Revision A | Revision B | Commit, run |
 | --- | --- | --- | --- | --- |
@@ -71,8 +65,8 @@ run.
 | Cells as placed | corrected estimate 117,000 | 124,825 (1.07 times; 2.5 times the first estimate) | 124,970 | sign-off placement figures; own checks |
 | ECO cells added and moved | 250 (revision B) | not applicable | 156 added (5 of them delay buffers), 0 moved, 0 resized, 11 removed | sign-off goals and frozen check of revision B |
 | Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers | met, 0 router markers | sign-off routing check |
-| DRC, LVS, antennas | `signoff` | DRC 0 markers, LVS pass; the kit has no antenna rules | DRC 0 markers, LVS pass | sign-off drc and lvs checks |
-| Static IR drop per rail | 3% | VDD 1.38%, VSS 1.98% | VDD 1.38%, VSS 1.98% | sign-off ir check |
+| DRC, LVS, antennas | `signoff` | DRC 0 markers in the 108 of the die's 540 windows that the deck checks, and 0 router markers over the whole die; LVS pass; the kit has no antenna rules | DRC 0 markers in the deck's 108 windows, 0 router markers over the whole die; LVS pass | sign-off drc, routing and lvs checks |
+| Static IR drop per rail | 3% | VDD 1.70%, VSS 2.35% | VDD 1.70%, VSS 2.35% | sign-off ir check |
 | Power in the workload | stated only | 162.3 mW | 162.3 mW | sign-off power check |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | 99.8% and 99.3% | sign-off coverage check |
 | Mutants caught | sign-off bar | 96.7% | 96.7%, faults 3 of 3 | sign-off mutants and faults checks |
@@ -108,8 +102,10 @@ checks, and the sign-off command's early checks on the placed database. It print
 | `make handoff`, `handoff-revb` | hand-off views of each revision in `build/handoff/revision_a` or `revision_b`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode, pin order; `doc/integration.rst` is the integration note |
 | `make pin-order` | writes `doc/pin_order.txt` from the routed database; `make own-pins` compares them |
 
-Detailed routing needs about 45 GB of memory at 8 threads (81 minutes) and peaked at 47.8 GB at 12, so the build
-machine needs 48 GiB and some swap. Its result repeats at a fixed thread count, pinned at 8 in `flow/flow.mk`.
+The build machine has 15 cores and 47 GiB and needs no swap. At `NUM_CORES` = 8, pinned in `flow/flow.mk` because
+the routed result repeats only at a fixed thread count, detailed routing is the largest stage (30.8 GB, 1 h 31 min),
+the sign-off runs take 10.9 and 13.2 GB with their checks side by side, and every other stage stays under 4 GB.
+`scripts/memory_trace.py` runs a command and records the resident memory of its process tree, as the release run did.
 `build/` may be a link to a folder elsewhere. Tools needed, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, Yosys with its
 SystemVerilog reader, OpenROAD, Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout and Python 3 with numpy.
