@@ -65,7 +65,7 @@
    input  logic [7:0]      cfg_threshold,
    input  logic [3:0]      context_reset_pending,
    output logic [3:0]      context_reset_done,
-@@ -558,7 +557,6 @@ module chest_intake
+@@ -587,7 +586,6 @@ module chest_intake
      logic [2:0]   record_region_slot;
      logic [3:0]   record_history;
      logic [3:0]   record_gate;
@@ -73,7 +73,7 @@
      logic [7:0]   record_threshold;
      frame_info_t  frame_info [ANTENNAS];
      frame_info_t [ANTENNAS-1:0] frame_info_packed;
-@@ -577,7 +575,7 @@ module chest_intake
+@@ -606,7 +604,7 @@ module chest_intake
        records[id].region_slot = record_region_slot;
        records[id].history = record_history;
        records[id].gate = record_gate;
@@ -82,7 +82,7 @@
        records[id].threshold = record_threshold;
        records[id].frame_info = frame_info_packed;
      end
-@@ -603,7 +601,6 @@ module chest_intake
+@@ -632,7 +630,6 @@ module chest_intake
          record_region_slot <= ring_pointer[start_region_context];
          record_history <= 4'd1;
          record_gate <= cfg_gate;

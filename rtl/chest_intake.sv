@@ -56,27 +56,36 @@ module chest_intake
   logic [2:0]       head_antenna;
   logic [1:0]       head_context;
   logic             head_last;
+  logic             behind_valid;
+  logic [EST_W-1:0] behind;
+  logic [2:0]       behind_antenna;
+  logic [1:0]       behind_context;
 
   chest_intake_queue #(
     .WIDTH (EST_W),
     .DEPTH (4)
   ) u_est_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (est_valid),
-    .in_ready    (est_ready),
-    .in_data     ({est_last, est_context, est_antenna, est_data}),
-    .head_valid  (est_head_valid),
-    .head_data   (est_head),
-    .pop         (est_pop),
-    .entries     (),
-    .entry_valid ()
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (est_valid),
+    .in_ready     (est_ready),
+    .in_data      ({est_last, est_context, est_antenna, est_data}),
+    .head_valid   (est_head_valid),
+    .head_data    (est_head),
+    .pop          (est_pop),
+    .behind_valid (behind_valid),
+    .behind_data  (behind),
+    .entries      (),
+    .entry_valid  (),
+    .head_pointer ()
   );
 
   assign head_data = est_head[31:0];
   assign head_antenna = est_head[34:32];
   assign head_context = est_head[36:35];
   assign head_last = est_head[37];
+  assign behind_antenna = behind[34:32];
+  assign behind_context = behind[36:35];
 
   logic                        desc_head_valid;
   logic [DESC_W-1:0]           desc_head;
@@ -308,6 +317,9 @@ module chest_intake
   logic        ends_occasion;     // the frame in progress is the occasion's last
   logic        next_frame;        // the next frame of the occasion is decided in this cycle
   logic        marker;            // ... and it starts with antenna 0: issue an end-of-occasion frame
+  logic        next_valid;        // the next frame's first estimate is queued
+  logic [2:0]  next_antenna;
+  logic [1:0]  next_context;
   logic        finish;            // the occasion's outcome is known in this cycle
   logic        finish_mismatch;
   logic        frame_last_now;
@@ -355,8 +367,22 @@ module chest_intake
                         || (frame_context != occasion_context);
   assign close_ends_occasion = close_by_last || (frame_index == 3'd7);
   assign ends_occasion = (state == STREAM) ? close_ends_occasion : occasion_ended;
-  assign next_frame = est_head_valid && ((frame_done && !ends_occasion) || (state == NEXT));
-  assign marker = next_frame && (head_antenna == 3'd0);
+  // A frame that reaches 256 estimates takes its last one from the head in the cycle of its 256th sample, so the next
+  // frame is judged from the entry behind it. Otherwise the head holds the next frame's first estimate.
+  always_comb begin
+    if (state == STREAM && !tag_change) begin
+      next_valid = behind_valid;
+      next_antenna = behind_antenna;
+      next_context = behind_context;
+    end else begin
+      next_valid = est_head_valid;
+      next_antenna = head_antenna;
+      next_context = head_context;
+    end
+  end
+
+  assign next_frame = next_valid && ((frame_done && !ends_occasion) || (state == NEXT));
+  assign marker = next_frame && (next_antenna == 3'd0);
   assign start = admitted && ((state == IDLE) || frame_done);
   assign finish = (frame_close && close_ends_occasion) || marker;
   assign finish_mismatch = marker
@@ -461,9 +487,12 @@ module chest_intake
       occasion_bundled <= start_bundled;
       limit <= ((start_subcarriers == 8'd0) || (start_subcarriers > 8'(MAX_SC))) ? 9'd256 : {1'b0, start_subcarriers};
     end
-    if (start || (next_frame && !marker)) begin
+    if (start) begin
       frame_antenna <= head_antenna;
       frame_context <= head_context;
+    end else if (next_frame && !marker) begin
+      frame_antenna <= next_antenna;
+      frame_context <= next_context;
     end
     if (start && !start_fragment) begin
       kept_subcarriers <= start_subcarriers;

@@ -13,6 +13,8 @@ module chest_intake_queue #(
   output logic                        head_valid,
   output logic [WIDTH-1:0]            head_data,
   input  logic                        pop,
+  output logic                        behind_valid,     // the entry after the head
+  output logic [WIDTH-1:0]            behind_data,
 
   output logic [DEPTH-1:0][WIDTH-1:0] entries,
   output logic [DEPTH-1:0]            entry_valid,
@@ -49,6 +51,10 @@ module chest_intake_queue #(
   assign head_pointer = read_pointer;
   assign head_data = entries[read_pointer];
   assign pop_taken = pop & head_valid;
+
+  // With one entry stored, the capture register holds the next one.
+  assign behind_valid = (count > (PTR_W + 1)'(1)) || ((count == (PTR_W + 1)'(1)) && capture_valid);
+  assign behind_data = (count > (PTR_W + 1)'(1)) ? entries[read_pointer + PTR_W'(1)] : capture_data;
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
