@@ -104,7 +104,10 @@ bypassing the synchronizers, and the tester must hold both high while it shifts.
 Port budgets
 ------------
 
-Every port is registered at the block edge. The budgets are the delays outside the block that the block was closed
+Every output comes from a flop. Every input goes to a flop at the block edge except rec_ready and reg_req, which
+steer logic within the cycle (the output queue, and the register port's handshake and held fields). The chip must
+keep rec_ready's delay outside the block within its 458 ps, because the block has almost no setup margin left on
+that input. The budgets are the delays outside the block that the block was closed
 against, in both directions, and are the specification's. They count from the mean arrival of the clock at the
 block's port registers, not from the clock pin, so the SDC views give each budget a ``-reference_pin`` on one of
 those registers. The minimum delay outside is 0 on every port, so hold is met with no delay outside the block.

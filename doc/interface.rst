@@ -31,8 +31,11 @@ Clocks and ports
      - 100 MHz
      - 10 ns
 
-Every port is registered at the block edge and is timed to the rising edge of its clock. The input and output
-budgets below are the delays outside the block, in both directions.
+Every output comes from a flop. Every input goes to a flop at the block edge except rec_ready and reg_req, which
+steer logic within the cycle (the output queue, and the register port's handshake and held fields). Every port is
+timed to the rising edge of its clock. The input and output budgets below are the delays outside the block, in both
+directions, and the block was closed with them as the whole delay outside, 458 ps on rec_ready and 4.07 ns on
+reg_req included.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -271,11 +274,13 @@ last output of the occasion's last frame. The order and the reorder buffers are 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With rec_ready high and est_valid high whenever est_ready is, the block sustains one eight-antenna occasion per
-4,352 clk_core cycles. From an occasion's last input to its last output it takes at most 5,120 cycles, plus 128 for
-each track per context above 16, when no other occasion contends for the transform. Two bundled occasions of one
-context sent back to back run at about 5,400 to 5,900 cycles each, because the second is held until the first one's
-fit has ended. In service one UE's occasions are at least 70,144 cycles apart.
+With rec_ready high and est_valid high whenever est_ready is, the block sustains one eight-antenna occasion per 4,352
+clk_core cycles on average over a run of occasions. A single interval can be longer, by up to about 750 cycles, where
+occasions of very different sizes follow each other (for example occasions of 53 and of 1 estimates an antenna among
+full-size ones). From an occasion's last input to its last output it takes at most 5,120 cycles, plus 128 for each
+track per context above 16, when no other occasion contends for the transform. Two bundled occasions of one context
+sent back to back run at about 5,400 to 5,900 cycles each, because the second is held until the first one's fit has
+ended. In service one UE's occasions are at least 70,144 cycles apart.
 
 Registers
 ---------
@@ -372,10 +377,10 @@ Where requests meet
 -------------------
 
 Configuration and the occasion in flight
-   The intake copies the gate width and the threshold into an occasion's record when the occasion's first estimate
-   is accepted. A write takes effect for every occasion whose first estimate is accepted after the write is
-   acknowledged. An occasion whose first estimate is accepted while the write is in progress may use the old or the
-   new value.
+   The intake copies the gate width and the threshold into an occasion's record when the occasion starts, that is
+   when admission takes its first estimate from the queue, which can be long after the port accepted that estimate.
+   A write takes effect for every occasion that starts after the write is acknowledged. An occasion that starts
+   while the write is in progress may use the old or the new value.
 
 Narrow gate enable and an association in progress (revision B)
    While ASSOC_CTRL[4] is set, a valid track that missed the latest occasion (presence bit 0 of the track, which is

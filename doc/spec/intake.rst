@@ -76,7 +76,9 @@ The transform takes a new frame only at a frame boundary, and when no sample wai
 starts a bubble frame of 256 cycles. The intake therefore issues samples on consecutive cycles across frame boundaries
 whenever estimates are available. The first zero of the padding leaves in the cycle that detects a tag change, the next
 frame's first estimate follows the 256th sample directly, and the next occasion is admitted while the last frame of the
-previous one is still being padded.
+previous one is still being padded. A frame that reaches 256 estimates takes its last one in the cycle of its 256th
+sample, so its next frame is judged from the entry behind the queue head, which is the capture flop when the queue holds
+one entry. When that entry has not arrived, the intake waits for it at the frame boundary.
 
 Descriptors
 -----------
@@ -163,8 +165,10 @@ k, and stays stable until then.
      - the profile region written
    * - history
      - valid ring occasions after this one, 1 to 8, for a bundled record; 1 otherwise
-   * - gate, narrow_missed, threshold
+   * - gate, threshold
      - configuration copied when the occasion starts
+   * - narrow_missed
+     - reserved, always 0
 
 At the end of a bundled record the intake advances ``ring_pointer[c]`` by one (modulo 8) and sets
 ``history[c] = min(history[c] + 1, 8)``.

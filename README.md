@@ -50,8 +50,8 @@ release run of 1.0.1 are the same bytes as in the fourth release run of 1.0.
 
 | Target | Limit | Revision A | Revision B | Commit, run |
 | --- | --- | --- | --- | --- |
-| Sustained rate, worst cycles per occasion | 4,352 | 4,288 | 4,288 | sign-off bench `+test=workload` |
-| Latency, last input to last output | 5,120 at 12 tracks | 3,851 | 3,851 | sign-off bench `+test=latency` |
+| Sustained rate, worst interval between first estimates in the sign-off workload (18 occasions of four contexts, 40 PRBs, one non-bundled at 8 PRBs, back to back) | 4,352 | 4,288 | 4,288 | sign-off bench `+test=workload` |
+| Latency, last input to last output, worst of the sign-off latency run (seven occasions of 1 to 40 PRBs, each sent when the block is empty) | 5,120 at 12 tracks | 3,851 | 3,851 | sign-off bench `+test=latency` |
 | Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 5,356 cycles each | sign-off bench `+test=same_context` |
 | Tracks per context | 12 to 20 | 12 | 12 | RTL 95df7d2 |
 | Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +12.7 ps in func, +567 ps in shift | +13.0 ps in func, +557 ps in shift | sign-off slack check |
