@@ -66,7 +66,7 @@ ci-function-revb: revb-rtl
 
 # Claim trace of every bench run against the model, with the plain and the restructured association form, and
 # revision B's against revision A's where both take the same case files
-TRACE_TESTS = workload latency same_context backpressure prb malformed counts tracks settings registers
+TRACE_TESTS = workload latency same_context backpressure prb malformed counts frame_limit tracks settings registers
 TRACE_OUT = build/bench_revb
 
 ci-claim-trace: revb-rtl

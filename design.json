@@ -97,6 +97,7 @@
       "+test=prb",
       "+test=malformed",
       "+test=counts",
+      "+test=frame_limit",
       "+test=tracks",
       "+test=settings",
       "+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7"

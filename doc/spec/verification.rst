@@ -172,6 +172,17 @@ Runs
        gains is used once
      -
      -
+   * - frame_limit
+     - Non-bundled occasions whose frames reach the limit of 256 estimates and are not the last: antenna 0 at 256
+       followed by antenna 1, 100 estimates then seven antennas at 256, eight antennas at 256 under 0 and 250
+       subcarriers (each from a core reset), a fragment that keeps the 250 and splits an antenna of 257, antenna 0 of
+       the next occasion behind a frame at 256 without est_last, frames of 1, 2 and 255 between full ones, an end at
+       the eighth frame, and tags that change behind a frame at a limit. The same groups again with est_valid offered
+       45% to 90% of the time, and with rec_ready high 35% of the time. The model's records are checked against the
+       framing rules, rec_last falls only on each occasion's last output, and MISMATCH_COUNT and OCCASION_COUNT are
+       read after each group.
+     -
+     - 6
    * - tracks
      - Gate set to 0. Context 0 gets two occasions of a weak turning path and then one on a dense channel at the odd
        bins, and context 1 one occasion of two clipped paths, all described below. Eight bundled occasions of context 2
@@ -310,9 +321,10 @@ the register unit was not kept. Its reason rests on the RTL and was not simulate
      - The bit and a carry into bit 34 meet only in products far outside the 12-bit gain range, where the gain
        saturates to the same value either way. A random search over 40 million operand pairs, drawn from the
        reachable reciprocals with products near the gain range, found none. This is a search, not a proof.
-   * - Intake, ``kept_subcarriers`` and ``kept_context`` also written at a fragment's start
-     - Both are read only while kept_valid is set, and the start that sets it writes them. A later fragment's start
-       writes the values it was admitted with, which are the kept ones.
+   * - Intake, ``kept_subcarriers`` and ``kept_context`` written in every cycle (their write condition stuck at 1)
+     - Both are read only when a fragment is admitted, and they are then loaded from the registers of the last
+       admission. Those hold the descriptor that the last non-fragment occasion took, or, after a fragment, the kept
+       values themselves, so the load changes nothing.
    * - Intake, ``record_start`` stuck at 1 for a record's region context
      - The region context comes from a register loaded at admission, and the next occasion is admitted only after the
        one in progress has ended. Every later update of the record therefore loads the value it was started with.
