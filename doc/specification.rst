@@ -302,9 +302,10 @@ Paths that are long by construction are pipelined in the RTL.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 95df7d2, with ``TRACKS`` = 12. The files under ``rtl/`` have not changed since that
-commit, and any later change needs a reason from a report, a review or a failing test. The outline and the pins froze
-with it.
+The RTL was frozen at commit 95df7d2, with ``TRACKS`` = 12, and the outline and the pins froze with it. Any later
+change needs a reason from a report, a review or a failing test. One change has been made since: commit 626159b mends
+the intake's choice of the next frame after a frame of 256 estimates, which the bench run frame_limit fails without.
+The outline, the pins and the macros are unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -76,9 +76,11 @@ The transform takes a new frame only at a frame boundary, and when no sample wai
 starts a bubble frame of 256 cycles. The intake therefore issues samples on consecutive cycles across frame boundaries
 whenever estimates are available. The first zero of the padding leaves in the cycle that detects a tag change, the next
 frame's first estimate follows the 256th sample directly, and the next occasion is admitted while the last frame of the
-previous one is still being padded. A frame that reaches 256 estimates takes its last one in the cycle of its 256th
-sample, so its next frame is judged from the entry behind the queue head, which is the capture flop when the queue holds
-one entry. When that entry has not arrived, the intake waits for it at the frame boundary.
+previous one is still being padded. The next frame is judged in the cycle of the 256th sample. After a padded frame it
+is judged from the queue head, so its first estimate follows directly when it was queued by then, and one that is still
+in the capture flop starts a cycle later. A frame that reaches 256 estimates takes its last one in that cycle, so its
+next frame is judged from the entry behind the queue head, which is the capture flop when the queue holds one entry.
+When the estimate has not arrived, the intake waits for it at the frame boundary.
 
 Descriptors
 -----------

@@ -72,7 +72,7 @@ module intake_tb;
   );
 
   // STIMULUS
-  logic [39:0] est_memory [65536];
+  logic [47:0] est_memory [65536];      // pause before the estimate in [47:40]
   logic [31:0] desc_memory [256];
   logic [39:0] event_memory [256];
   int est_total;
@@ -88,6 +88,7 @@ module intake_tb;
   int event_index = 0;
   int cycle = 0;
   int idle_cycles = 0;
+  int est_pause = 0;
   bit reset_done = 1'b0;
 
   initial begin
@@ -157,8 +158,14 @@ module intake_tb;
         int next;
         next = (est_valid && est_ready) ? est_index + 1 : est_index;
         est_valid <= 1'b0;
-        if (next < est_total && cycle > est_start && !((event_index < event_total) && (int'(event_memory[event_index][39:20]) <= next))
-            && ($urandom_range(99) >= est_gap)) begin
+        if (est_valid && est_ready) begin
+          est_pause = int'(est_memory[next][47:40]);
+        end
+        if (est_pause > 0) begin
+          est_pause = est_pause - 1;
+        end else if (next < est_total && cycle > est_start
+                     && !((event_index < event_total) && (int'(event_memory[event_index][39:20]) <= next))
+                     && ($urandom_range(99) >= est_gap)) begin
           est_valid <= 1'b1;
           {est_last, est_context, est_antenna, est_data} <= est_memory[next][37:0];
         end
@@ -275,12 +282,81 @@ module intake_tb;
     end
   end
 
+  // FRAME BOUNDARY GAPS
+  // The intake decides the next frame in the cycle before the 256th sample shows. A frame of 256 estimates decides
+  // from the entry behind the queue head, so its next estimate counts when it was accepted two edges before the sample
+  // shows (it is then in the capture flop). A padded frame decides from the head, which takes three edges. When the
+  // estimate counts, the next cycle with inv_ready high must carry a sample.
+  int accept_edge [65536];
+  int consumed = 0;               // estimates of the frames issued since reset
+  int end_shown = -1;             // first edge of the waiting 256th sample
+  bit gap_check = 1'b0;
+  int gap_from = 0;
+  int gap_estimate = 0;
+  frame_tag_t gap_tag;
+  int boundaries = 0;
+  int boundaries_capture = 0;     // frames of 256 whose next estimate was in the capture flop only
+  int boundaries_head = 0;        // padded frames whose next estimate had just been queued
+  int boundaries_late = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      consumed <= est_index;
+      end_shown <= -1;
+      gap_check <= 1'b0;
+    end else begin
+      int shown;
+      int next;
+      int due;
+      if (est_valid && est_ready) begin
+        accept_edge[est_index] <= cycle;
+      end
+
+      if (gap_check && inv_ready) begin
+        gap_check <= 1'b0;
+        if (!inv_valid) begin
+          $write("ERROR gap after frame %0d of occasion %0d (%0d estimates): ", gap_tag.frame, gap_tag.occasion,
+                 gap_tag.count);
+          $display("256th sample taken at %0d, estimate %0d accepted at %0d, no sample at %0d", gap_from, gap_estimate,
+                   accept_edge[gap_estimate], cycle);
+        end
+      end
+
+      shown = (end_shown >= 0) ? end_shown : cycle;
+      if (inv_valid && inv_frame_end && !inv_ready) begin
+        end_shown <= shown;
+      end
+      if (inv_valid && inv_frame_end && inv_ready) begin
+        next = consumed + int'(inv_tag.count);
+        due = shown - ((int'(inv_tag.count) == 256) ? 2 : 3);
+        consumed <= next;
+        end_shown <= -1;
+        if (!inv_tag.last_frame && next < est_index && accept_edge[next] <= due) begin
+          gap_check <= 1'b1;
+          gap_from <= cycle;
+          gap_estimate <= next;
+          gap_tag <= inv_tag;
+          boundaries <= boundaries + 1;
+          if (accept_edge[next] == due && int'(inv_tag.count) == 256) begin
+            boundaries_capture <= boundaries_capture + 1;
+          end
+          if (accept_edge[next] == due && int'(inv_tag.count) != 256) begin
+            boundaries_head <= boundaries_head + 1;
+          end
+        end else if (!inv_tag.last_frame) begin
+          boundaries_late <= boundaries_late + 1;
+        end
+      end
+    end
+  end
+
   // PORT CHECKS AND END
   always @(posedge clk) begin
     if (!rst_n && !rst_n_seen && (est_ready || desc_ready || inv_valid) && cycle > 1) begin
       $display("ERROR port ready or valid in reset");
     end
     if (rst_n && idle_cycles > 3000) begin
+      $display("BOUNDARIES %0d %0d %0d %0d", boundaries, boundaries_capture, boundaries_head, boundaries_late);
       $display("DONE %0d", cycle);
       $finish;
     end

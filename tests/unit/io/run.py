@@ -85,6 +85,7 @@ def occasion(rng, context, count, bundled=True, antennas=None, counts=None, tag_
 def intake_case(name, rng):
     parts = []
     events = []
+    pauses = {}
     if name == "framing":
         parts = [occasion(rng, 0, 240), occasion(rng, 1, 24), occasion(rng, 2, 6, bundled=False),
                  occasion(rng, 0, 240), occasion(rng, 0, 48), occasion(rng, 3, 12, bundled=False),
@@ -124,9 +125,31 @@ def intake_case(name, rng):
             total += len(words)
         events = [(positions[3], 1, (3 << 8) | 0x55), (positions[5], 2, 0), (positions[8], 2, 2),
                   (positions[8], 2, 0), (positions[10], 1, (7 << 8) | 0x21), (positions[12], 2, 3)]
+    elif name == "limit":
+        # Frames that reach 256 estimates and are not the occasion's last
+        full = 256
+        parts = [occasion(rng, 1, full, bundled=False, subcarriers=0),
+                 occasion(rng, 2, full, bundled=False, subcarriers=250, antennas=[0, 1], counts=[full, 10]),
+                 occasion(rng, 2, full, antennas=[3, 4, 6, 7], counts=[full + 1, full, 1, full], desc=False),
+                 occasion(rng, 0, full, bundled=False, subcarriers=0, antennas=[0], counts=[full], last=None),
+                 occasion(rng, 3, full, bundled=False, subcarriers=0,
+                          counts=[full, 1, full - 1, 1, full, 2, full, full]),
+                 occasion(rng, 1, full, bundled=False, subcarriers=0, antennas=[0, 1, 1, 2],
+                          counts=[full, full, 10, 20], tag_context={1: 2, 2: 3}),
+                 occasion(rng, 0, 48)]
+        first = sum(len(words) for words, _ in parts)
+        parts += [occasion(rng, 1, 240), occasion(rng, 2, 240),
+                  occasion(rng, 3, full, bundled=False, subcarriers=250, antennas=[0, 1, 2], counts=[full] * 3,
+                           last=None),
+                  occasion(rng, 2, 12)]
+
+        # Pauses before the frames of the two occasions of 240 move the next estimate across the end of the padding
+        for frame in range(1, 2 * ANTENNAS):
+            if frame != ANTENNAS:
+                pauses[first + 240 * frame] = 5 + frame
     estimates = [word for words, _ in parts for word in words]
     descriptors = [value for _, value in parts if value is not None]
-    return estimates, descriptors, events
+    return estimates, descriptors, events, pauses
 
 
 def check_intake(lines, estimates, descriptors, events, break_model):
@@ -197,27 +220,44 @@ def run_intake(binary, seed, break_model):
     failures = []
     runs = [("framing", 0, 100, -1), ("framing", 30, 60, -1), ("mismatch", 0, 100, -1), ("mismatch", 30, 60, -1),
             ("admission", 0, 100, -1), ("admission", 30, 60, -1), ("framing", 10, 90, 3000),
-            ("mismatch", 0, 100, 1500)]
+            ("mismatch", 0, 100, 1500), ("limit", 0, 100, -1), ("limit", 25, 100, -1), ("limit", 15, 80, -1),
+            ("limit", 70, 100, -1)]
+    last_edge = [0, 0]
     for variant, (name, gap, ready, reset_at) in enumerate(runs):
         rng = random.Random(seed * 100 + variant)
-        estimates, descriptors, events = intake_case(name, rng)
+        estimates, descriptors, events, pauses = intake_case(name, rng)
         directory = os.path.join(BUILD, "intake", "run_%d" % variant)
         os.makedirs(directory, exist_ok=True)
         write_hex(os.path.join(directory, "est.hex"),
-                  [(last << 37) | (context << 35) | (antenna << 32) | data
-                   for data, antenna, context, last in estimates], 10)
+                  [(pauses.get(index, 0) << 40) | (last << 37) | (context << 35) | (antenna << 32) | data
+                   for index, (data, antenna, context, last) in enumerate(estimates)], 12)
         write_hex(os.path.join(directory, "desc.hex"), descriptors or [0], 8)
         write_hex(os.path.join(directory, "event.hex"),
                   [(index << 20) | (kind << 16) | value for index, kind, value in events] or [0], 10)
-        lines = simulate(binary, directory, {"seed": seed + variant, "est_total": len(estimates),
-                                             "desc_total": len(descriptors), "event_total": len(events),
-                                             "est_gap": gap, "ready": ready, "reset_at": reset_at})
-        problem = check_intake(lines, estimates, descriptors, events, break_model)
-        status = "FAIL " + problem if problem else "pass"
+        boundaries = ""
+        try:
+            lines = simulate(binary, directory, {"seed": seed + variant, "est_total": len(estimates),
+                                                 "desc_total": len(descriptors), "event_total": len(events),
+                                                 "est_gap": gap, "ready": ready, "reset_at": reset_at})
+            problem = check_intake(lines, estimates, descriptors, events, break_model)
+            counts = [int(value) for line in lines if line.startswith("BOUNDARIES") for value in line.split()[1:]]
+            boundaries = ", %d boundaries checked (at the last edge %d full, %d padded), %d late" % tuple(counts)
+            if name == "limit":
+                last_edge[0] += counts[1]
+                last_edge[1] += counts[2]
+        except RuntimeError as error:
+            problem = str(error)
+        status = "FAIL " + problem if problem else "pass" + boundaries
         reset = " core reset at %d" % reset_at if reset_at > 0 else ""
         print("intake %-9s gap %2d%% ready %3d%%%s: %s" % (name, gap, ready, reset, status))
         if problem:
             failures.append(name)
+
+    # The limit runs must bring the next estimate at the last edge in time after both kinds of frame
+    if "limit" not in failures and 0 in last_edge:
+        print("intake limit: FAIL next estimate at the last edge in time after %d full and %d padded frames"
+              % tuple(last_edge))
+        failures.append("limit")
     return failures
 
 
