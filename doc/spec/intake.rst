@@ -200,3 +200,10 @@ Reference model
 given with the index of the first estimate that they precede, and they take effect for occasions that start at or after
 it. For the scratch choice the model assumes that the previous occasion is still live when the next one starts, and that
 the descriptor queue holds the next four descriptors, as under sustained traffic.
+
+The model's scratch choice is coarser than the rule above, which is a known fault of the model. It prefers a context
+with no bundled descriptor queued and then takes the least recently borrowed, without ranking by queue position, so
+where every candidate has one queued the two can pick different contexts. The intake unit test fails on it with
+``--seed 2`` (admission, 30% gaps, 60% ready) and ``--seed 6`` (admission, no gaps), and passes with its default seed.
+No output at the block's ports depends on the choice, since the borrowed slot is rewritten by its own context's next
+bundled occasion before that reads it, so the bench's expected files are the same either way.
