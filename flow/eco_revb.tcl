@@ -331,6 +331,44 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
+# Fill by row, for the room beside the region and for the clearing
+set fill_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  lassign [centre $inst] x y
+  set box [$inst getBBox]
+  dict lappend fill_by_row [expr {$y / $row}] [list $x $inst [$box xMin] [$box xMax]]
+}
+
+# Whether the clearing around a point outside the region frees a run of fill as wide as the cell in one row
+proc room {fill_by_row x y width fence row} {
+  set window [expr {round(5.0 * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set target_row [expr {int($y) / $row}]
+  for {set r [expr {$target_row - 4}]} {$r <= $target_row + 4} {incr r} {
+    if {![dict exists $fill_by_row $r]} continue
+    set spans {}
+    set fill_y [expr {$r * $row + $row / 2}]
+    foreach entry [dict get $fill_by_row $r] {
+      lassign $entry fill_x inst xmin xmax
+      if {abs($fill_x - $x) >= $window} continue
+      if {$fill_x > [$fence xMin] && $fill_x < [$fence xMax] && $fill_y > [$fence yMin] && $fill_y < [$fence yMax]} continue
+      lappend spans [list $xmin $xmax]
+    }
+    set start ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span xmin xmax
+      if {$start eq "" || $xmin > $end} {
+        set start $xmin
+      }
+      set end $xmax
+      if {$end - $start >= $width} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 dict for {name inst} $added_cells {
   lassign [dict get $targets $name] x y
   set master [$inst getMaster]
@@ -340,12 +378,24 @@ dict for {name inst} $added_cells {
     set y [expr {min(max($y, [$fence yMin]), [$fence yMax] - [$master getHeight])}]
   } elseif {$x > [$fence xMin] - [$master getWidth] && $x < [$fence xMax] && $y > [$fence yMin] - $row
             && $y < [$fence yMax]} {
-    # outside the unit, so out of its region by the shortest way
+    # Outside the unit, so out of its region by the shortest way that has room. The track store abuts the region's
+    # west side, where a cell pushed out finds no free site.
     set moves [list [list [expr {$x - [$fence xMin] + [$master getWidth]}] x [expr {[$fence xMin] - [$master getWidth]}]] \
       [list [expr {[$fence xMax] - $x}] x [$fence xMax]] \
       [list [expr {$y - [$fence yMin] + $row}] y [expr {[$fence yMin] - $row}]] \
       [list [expr {[$fence yMax] - $y}] y [$fence yMax]]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance axis value
+    set moves [lsort -real -index 0 $moves]
+    lassign [lindex $moves 0] distance axis value
+    foreach move $moves {
+      lassign $move candidate_distance candidate_axis candidate_value
+      set candidate_x [expr {$candidate_axis eq "x" ? $candidate_value : $x}]
+      set candidate_y [expr {$candidate_axis eq "y" ? $candidate_value : $y}]
+      if {[room $fill_by_row $candidate_x $candidate_y [$master getWidth] $fence $row]} {
+        lassign $move distance axis value
+        break
+      }
+      utl::report "eco_revb: $name has no room at ($candidate_x, $candidate_y) beside the region"
+    }
     set $axis $value
   }
   dict set targets $name [list $x $y]
@@ -354,12 +404,6 @@ dict for {name inst} $added_cells {
 }
 
 # Cells outside the region go among the densely packed register unit, so they get a wider clearing.
-set fill_by_row {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  lassign [centre $inst] x y
-  dict lappend fill_by_row [expr {$y / $row}] [list $x $inst]
-}
 set fill_removed 0
 dict for {name target} $targets {
   lassign $target x y
