@@ -185,12 +185,11 @@ association is not proved against it.
 Routed slack
 ------------
 
-The slacks below are the worst setup slack at SS with extracted parasitics, from the release sign-off runs of both
-revisions. Revision A's are from ``make signoff-a`` at commit ee476ce; the later release runs of revision A gave the
-same figures, and the third and fourth the same closed database's DEF. Revision B's are from the signed-off run of
-``make signoff-b`` at commit 2ebb58a and ``make revb-signoff`` at commit 8ddf83e, and equal those of its earlier
-release run at commit 2f90eb4, whose database differed only by the spacing mends. The claim loop comes from ``make
-paths`` and ``make revb-paths``, the others from the endpoint slacks of each run's timing in mode func at SS.
+The slacks below are the worst setup slack at SS with extracted parasitics, from the sign-off runs of release 1.0.2
+on its databases: revision A laid out by ``make signoff`` at commit 626159b and revision B by ``make signoff-b`` at
+commit 75578e0. Revision B's database lacks its spacing mends and is not signed off, so its column rests on wiring
+that still holds 69 spacing markers. The claim loop comes from ``make paths`` and ``make revb-paths``, and every other figure
+from the endpoint slacks of each run's timing in mode func at SS.
 
 .. list-table::
    :header-rows: 1
@@ -199,18 +198,20 @@ paths`` and ``make revb-paths``, the others from the endpoint slacks of each run
      - Revision A, routed slack at SS
      - Revision B, routed slack at SS
    * - Claim loop, ``taken_q`` to ``taken_q``
-     - +376.2 ps (``taken_q[5]`` to ``taken_q[10]``)
-     - +374.1 ps (``taken_q[5]`` to ``taken_q[10]``)
+     - +233.0 ps (``taken_q[3]`` to ``taken_q[11]``)
+     - +232.8 ps (``taken_q[3]`` to ``taken_q[11]``)
    * - Gate flags, into ``candidate_q``
-     - +262.7 ps (``candidate_q[5]``)
-     - +107.9 ps (``candidate_q[3]``, from ``bin_ahead_q[0]``)
+     - +203.8 ps (``candidate_q[8]``, from ``bin_ahead_q[0]``)
+     - +111.3 ps (``candidate_q[2]``, from ``state[2]``)
    * - Order bits, into ``before_q``
-     - +218.2 ps (``before_q[11]``)
-     - +103.5 ps (``before_q[34]``, from ``bin_ahead_q[0]``)
+     - +123.9 ps (``before_q[60]``, from ``bin_ahead_q[0]``)
+     - +117.2 ps (``before_q[60]``, from ``bin_ahead_q[0]``)
    * - Worst path ending in ``u_assoc``
-     - +38.0 ps (``u_assoc/track_delay[1]``)
-     - +38.4 ps (``u_assoc/track_delay[1]``)
+     - +29.6 ps (``u_assoc/track_presence[60]``, from the detector)
+     - +30.0 ps (``u_assoc/track_presence[60]``, from the detector)
 
-In revision B the worst paths into the gate flags and the order bits both start at ``bin_ahead_q[0]``, and the gate
-flags' path runs through the patch's cells. They lose 155 and 115 ps of slack and keep more than 100 ps. The claim
-loop changes by 2.1 ps.
+In revision A the worst claim-loop path runs through a hold buffer (``hold23166``, 159 ps at SS) that the flow's hold
+repair put after ``taken_q[3]``, and it still keeps 233 ps.
+
+In revision B the gate flags' worst path starts at the association's state register. The gate flags lose 92 ps and the order bits 7 ps against revision A, and both keep more than 100 ps. The
+claim loop changes by 0.2 ps.

@@ -106,8 +106,8 @@ Port budgets
 
 Every output comes from a flop. Every input goes to a flop at the block edge except rec_ready and reg_req, which
 steer logic within the cycle (the output queue, and the register port's handshake and held fields). The chip must
-keep rec_ready's delay outside the block within its 458 ps, because the block has almost no setup margin left on
-that input. The budgets are the delays outside the block that the block was closed
+keep rec_ready's delay outside the block within its 458 ps, because the block's setup slack on paths from that
+input is small (+45.9 ps at SS in revision A's sign-off run of release 1.0.2). The budgets are the delays outside the block that the block was closed
 against, in both directions, and are the specification's. They count from the mean arrival of the clock at the
 block's port registers, not from the clock pin, so the SDC views give each budget a ``-reference_pin`` on one of
 those registers. The minimum delay outside is 0 on every port, so hold is met with no delay outside the block.
@@ -296,24 +296,25 @@ other cells take their power from the sustained workload, at the typical corner.
      - Earlier run
    * - VDD
      - 3%
-     - 1.70%
-     - 1.70%
+     - 1.68%
+     - 1.68%
      - 1.57%
    * - VSS
      - 3%
-     - 2.35%
-     - 2.35%
+     - 2.37%
+     - 2.37%
      - 2.00%
    * - left for the chip, VDD and VSS
      -
-     - 1.30%, 0.65%
-     - 1.30%, 0.65%
+     - 1.32%, 0.63%
+     - 1.32%, 0.63%
      - 1.43%, 1.00%
 
 The earlier figures come from the run record *Rebuilt grid and scan output buffers at 12 tracks* in ``runs/``. That
 grid had M7 straps of 1.9 um, which broke the deck's maximum width. The grid above has M7 straps of 0.608 um at three
 times the density instead. Release 1.0.1 thinned the V1, V7 and V8 arrays for the detailed router's memory, which
-raised revision A's drop from 1.38% and 1.98% in release 1.0. Revision B keeps revision A's grid.
+raised revision A's drop from 1.38% and 1.98% in release 1.0 to 1.70% and 2.35%. Release 1.0.2 keeps that grid on
+its new layout. Revision B keeps revision A's grid.
 
 Hand-off views
 --------------
@@ -406,7 +407,9 @@ Figures from the final runs
 ---------------------------
 
 The revision A and B columns come from the sign-off runs of the databases that are handed over, both from the one
-``make signoff`` of release 1.0.1 in a clean checkout of commit f2e30ca. The earlier figures are from the run record *Rebuilt grid and scan output buffers at 12
+release 1.0.2 (run record *Intake frames at the limit of 256*): revision A's database from ``make signoff`` in a clean
+checkout of commit 626159b and revision B's from ``make signoff-b`` at commit 75578e0, both signed off in a clean
+checkout of the final tree. The earlier figures are from the run record *Rebuilt grid and scan output buffers at 12
 tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* at global routing.
 
 .. list-table::
@@ -417,38 +420,38 @@ tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* a
      - Revision B
      - Earlier run
    * - Commit of the views (``chest_source.txt``)
-     - f2e30ca, from the database of ``make signoff`` at f2e30ca
-     - f2e30ca, from the database of ``make signoff`` at f2e30ca
+     - 15f2667, from the database of ``make signoff`` at 626159b
+     - 04a8249, from the unmended database of ``make signoff-b`` at 75578e0
      -
    * - Sign-off verdict and run record
-     - SIGNOFF PASS; Detailed-router memory (release run of 1.0.1)
-     - SIGNOFF PASS; Detailed-router memory (release run of 1.0.1)
+     - SIGNOFF PASS; Intake frames at the limit of 256
+     - SIGNOFF FAIL (frozen, routing, drc, electrical), not signed off; Intake frames at the limit of 256
      -
    * - Setup slack, mode func, slow
-     - +12.7 ps
-     - +13.0 ps
+     - +16.0 ps
+     - +16.0 ps
      - +16.5 ps
    * - Hold slack, mode func, fast
-     - +4.9 ps (+3.4 ps at slow)
-     - +2.6 ps (+1.8 ps at slow)
+     - +3.6 ps (+8.4 ps at slow)
+     - +3.8 ps (+8.8 ps at slow)
      - -1.6 ps on 4 endpoints
    * - Setup slack, mode shift, slow
-     - +567 ps
-     - +557 ps
+     - +565 ps
+     - +462 ps
      - not recorded
    * - Hold slack, mode shift, fast
-     - +4.9 ps
-     - +2.6 ps
+     - +3.6 ps
+     - +3.8 ps
      - not recorded
    * - Static IR drop, VDD and VSS
-     - 1.70%, 2.35%
-     - 1.70%, 2.35%
+     - 1.68%, 2.37%
+     - 1.68%, 2.37%
      - 1.57%, 2.00%
    * - Power in the sustained workload
-     - 162.3 mW
-     - 162.3 mW
+     - 162.7 mW
+     - 162.7 mW
      - 162.9 mW
    * - Register clock insertion delay, slow and fast
-     - 312 to 404 ps, 182 to 268 ps (own checks)
-     - 312 to 405 ps, 182 to 269 ps (own checks)
+     - 330 to 437 ps, 195 to 276 ps (own checks)
+     - 330 to 437 ps, 195 to 276 ps (own checks)
      - 368 to 457 ps, 188 to 255 ps

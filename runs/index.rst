@@ -181,5 +181,31 @@ macros. The record of each run names its RTL.
      - 0
      - 0 router markers, 0 DRC markers
      - 31,542
+   * - :doc:`intake_frame_limit`, release run of 1.0.2, revision A
+     - GDS from a clean checkout of the mended RTL, laid out again from synthesis, with the hold ECO, whole sign-off
+       run in both modes (SIGNOFF PASS, also in the final tree)
+     - +16.0 (func, sign-off at SS)
+     - 0
+     - +3.6; +8.4 at SS (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 31,632
+   * - :doc:`intake_frame_limit`, release run of 1.0.2, revision B
+     - revision B ECO on the new database, stopped in legalization (DPL-0036, one cell against the track store)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - :doc:`intake_frame_limit`, revision B with the ECO's exit rule mended
+     - revision B ECO on the new database, routed in two rounds; spacing mends stopped on an M4 corner marker, GDS
+       from the unmended database, whole sign-off run (SIGNOFF FAIL: frozen, routing, drc, electrical)
+     - +16.0 (func, sign-off at SS)
+     - 0
+     - +3.8; +8.8 at SS (func, sign-off at FF)
+     - 0
+     - 68 router markers, 26 DRC markers
+     - 31,640
 
 Other records: :doc:`assoc_claim_trace`, :doc:`revb_eco`, :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

@@ -16,69 +16,75 @@ region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-Release 1.0.1 hands over revision A and revision B, and both are **signed off** by the sign-off command (SIGNOFF PASS).
+Release 1.0.2 hands over revision A, **signed off** by the sign-off command (SIGNOFF PASS), and revision B, which is
+**not signed off**: its ECO on the new layout stops in the spacing mends, and its database is handed over unmended.
 
-One `make signoff` from a clean checkout of commit f2e30ca, with `build/` empty and `NUM_CORES` = 8, on a machine of
-15 cores and 47 GiB with swap turned off, built both revisions to GDS and signed them off. Revision A's sign-off run
-ended in SIGNOFF PASS (27 passed, the rest not applicable) and `make signoff-own` passed (6 of 6). Revision B's
-ended in SIGNOFF PASS (29 passed, the rest not applicable) and `make revb-own` passed (6 of 6). The whole make
-took 4 h 18 min, and its largest stage, detailed routing, peaked at 30.8 GB resident. Both revisions' figures in
-`runs/signoff.csv` come from this run. `make handoff` and `make handoff-revb` built the views of both revisions in the same checkout, from these
-databases (run record *Detailed-router memory*, release run of 1.0.1).
+Release 1.0.2 mends the intake. A frame that reached 256 estimates and was not its occasion's last (only mismatched
+occasions and fragments reach that limit) decided the next frame from the estimate it was taking, so the occasion
+ended early or gained an empty frame, with rec_last set too soon and both counters one too high. The intake now
+judges the next frame from the queue entry behind the head, with no cycle lost at the boundary. The bench run
+frame_limit fails on the earlier RTL and passes on this one, and the intake unit test checks the boundary's timing.
 
-Release 1.0.1 changes only the power grid's via arrays. Release 1.0 could not be rebuilt on a machine without swap,
-since detailed routing grew to 49 GB. Measured one factor at a time, the router's memory followed the grid's 5.5
-million via cuts, not the thread count or the allocator. The rails now meet at a V1 cut every 0.54 um instead of
-every 36 nm, and the V7 and V8 arrays at strap crossings hold 14 and 36 cuts instead of 208 and 306. Detailed routing
-then peaked at 30.8 GB in 1 h 31 min, against 45.9 GB in 1 h 54 min, and routed every signal net exactly as before.
-Static IR drop rose from 1.98% to 2.35% on VSS and from 1.38% to 1.70% on VDD, within the 3% limit.
+Revision A was laid out again from synthesis. One `make signoff` from a clean checkout of commit 626159b, with
+`build/` empty and `NUM_CORES` = 8, on a machine of 15 cores and 47 GiB without swap, built revision A to GDS and
+signed it off (SIGNOFF PASS, 27 passed, the rest not applicable; `make signoff-own` 6 of 6). Its revision B ECO then
+stopped in legalization, because one cell was pushed out of the association region against the track store. With
+the ECO's exit rule mended (commit 75578e0), `make signoff-b` placed and routed the patch on that database, but the
+spacing mends after routing stopped: the check found 69 markers between the ECO's wiring and other nets, and the
+mending script has no way for one of them, a corner marker on M4. The routed database without the mends was taken
+to its final report and GDS and run through revision B's sign-off (SIGNOFF FAIL: 25 passed; failed frozen, routing, drc and electrical; `make revb-own` 6 of 6). Revision A's sign-off run was
+repeated on its database in a clean checkout of the final tree, with the new bench run, and the views of both
+revisions were built there (run record *Intake frames at the limit of 256*).
 
-RTL freeze: the RTL is frozen at commit 95df7d2 with 12 tracks. The die is 0 0 269.136 192.240 um and the core
-1.080 1.080 268.056 191.160 um, and the pin order is `doc/pin_order.txt`.
+RTL freeze: the RTL was frozen at commit 95df7d2 with 12 tracks, and the only change since is the intake mend of
+commit 626159b. The die is 0 0 269.136 192.240 um and the core 1.080 1.080 268.056 191.160 um, as frozen, and the
+pin order is `doc/pin_order.txt`. The new layout uses every ECO script of the earlier one: the hold ECO swapped 14
+flops, and revision B's ECO runs as before up to its spacing mends.
 
-Open, in `signoff/pending`: the estimator limitations (half-bin error, moved-bin fit, uneven spacing), with their
-figures.
+Open, in `signoff/pending`: revision B's spacing mends on the new layout, and the estimator limitations (half-bin
+error, moved-bin fit, uneven spacing), with their figures. The reference model's choice of scratch region is coarser than the specified rule, which no port output
+shows, and the intake unit test fails on it with two seeds other than its default (intake specification, Reference
+model).
 
 ## Targets and measured results
 
-Both revisions' figures come from the release run of 1.0.1, one `make signoff` from a clean checkout of commit
-f2e30ca (run record *Detailed-router memory*, release run of 1.0.1): the sign-off rows from its two sign-off runs,
-recorded in `runs/signoff.csv`, and the own-check rows from `make signoff-own` and `make revb-own` in it. The routed
-association loop is from `make paths` on the second release run of revision A and `make revb-paths` on revision B's
-release run of 1.0. Revision A's signal routing has not changed since: the routed DEF's nets and components in the
-release run of 1.0.1 are the same bytes as in the fourth release run of 1.0.
+Both revisions' figures come from release 1.0.2 (run record *Intake frames at the limit of 256*): the databases of
+`make signoff` at commit 626159b (revision A) and `make signoff-b` at commit 75578e0 (revision B), the sign-off rows
+from the sign-off runs in clean checkouts of the final tree (revision A at commit 15f2667, revision B at 04a8249), recorded in
+`runs/signoff.csv`, and the own-check rows from `make signoff-own` and `make revb-own` there. The routed
+association loop is from `make paths` and `make revb-paths` on those runs.
 
 | Target | Limit | Revision A | Revision B | Commit, run |
 | --- | --- | --- | --- | --- |
 | Sustained rate, worst interval between first estimates in the sign-off workload (18 occasions of four contexts, 40 PRBs, one non-bundled at 8 PRBs, back to back) | 4,352 | 4,288 | 4,288 | sign-off bench `+test=workload` |
 | Latency, last input to last output, worst of the sign-off latency run (seven occasions of 1 to 40 PRBs, each sent when the block is empty) | 5,120 at 12 tracks | 3,851 | 3,851 | sign-off bench `+test=latency` |
 | Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 5,356 cycles each | sign-off bench `+test=same_context` |
-| Tracks per context | 12 to 20 | 12 | 12 | RTL 95df7d2 |
-| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +12.7 ps in func, +567 ps in shift | +13.0 ps in func, +557 ps in shift | sign-off slack check |
-| Hold at SS, TT and FF | slack >= 0 | +3.4 ps at SS, +5.4 at TT, +4.9 at FF, both modes | +1.8 ps at SS, +5.3 at TT, +2.6 at FF, both modes | sign-off slack check |
-| Port registers within 5% of the period of their mean arrival | 50.9 ps | 38.7 ps at SS | 38.9 ps at SS | sign-off clocks check |
+| Tracks per context | 12 to 20 | 12 | 12 | RTL 626159b |
+| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +16.0 ps in func, +565 ps in shift | +16.0 ps in func, +462 ps in shift (not signed off) | sign-off slack check |
+| Hold at SS, TT and FF | slack >= 0 | +8.4 ps at SS, +5.2 at TT, +3.6 at FF, both modes | +8.8 ps at SS, +5.5 at TT, +3.8 at FF, both modes | sign-off slack check |
+| Port registers within 5% of the period of their mean arrival | 50.9 ps | 44.5 ps at SS | 44.7 ps at SS | sign-off clocks check |
 | Clock slew at the sinks | 60 ps at TT | 42.7 ps | 42.7 ps | sign-off clocks check |
-| Slew on data nets | 320 ps at SS | 270 ps | electrical check passed | sign-off electrical check |
+| Slew on data nets | 320 ps at SS | 253 ps | **missed**: 15 pins over, worst 372 ps at `u_assoc/eco_revb_cell_9/A` | sign-off electrical check |
 | Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | the same (frozen) | sign-off goals; frozen check of revision B |
-| Starting utilization | 56% | 56.0% at the floorplan; 62.5% routed | placement check passed | `runs/clock_tree_tracks12.rst`; sign-off placement check |
-| Synthesized cells | about 117,000 planned, ceiling 234,000 (first estimate 50,000) | 115,808 (107,598 without buffers and ties) | 116,050 (107,768) | sign-off size check |
-| Cells as placed | corrected estimate 117,000 | 124,825 (1.07 times; 2.5 times the first estimate) | 124,970 | sign-off placement figures; own checks |
-| ECO cells added and moved | 250 (revision B) | not applicable | 156 added (5 of them delay buffers), 0 moved, 0 resized, 11 removed | sign-off goals and frozen check of revision B |
-| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers | met, 0 router markers | sign-off routing check |
-| DRC, LVS, antennas | `signoff` | DRC 0 markers in the 108 of the die's 540 windows that the deck checks, and 0 router markers over the whole die; LVS pass; the kit has no antenna rules | DRC 0 markers in the deck's 108 windows, 0 router markers over the whole die; LVS pass | sign-off drc, routing and lvs checks |
-| Static IR drop per rail | 3% | VDD 1.70%, VSS 2.35% | VDD 1.70%, VSS 2.35% | sign-off ir check |
-| Power in the workload | stated only | 162.3 mW | 162.3 mW | sign-off power check |
+| Starting utilization | 56% | 56.4% of the frozen core by the synthesized area (56.0% at RTL freeze); 62.3% routed | placement check passed | `flow/size_core.py` on the release run's synthesis; own floorplan check; sign-off placement check |
+| Synthesized cells | about 117,000 planned, ceiling 234,000 (first estimate 50,000) | 116,627 (108,288 without buffers and ties) | 116,706 (108,375) | sign-off size check |
+| Cells as placed | corrected estimate 117,000 | 125,609 (1.07 times; 2.5 times the first estimate) | 125,698 | sign-off placement figures; own checks |
+| ECO cells added and moved | 250 (revision B) | not applicable | 108 added (1 delay buffer), 19 removed; **frozen check failed**: its exception list names the earlier layout's 11 removed gates, not these 19 | sign-off goals and frozen check of revision B |
+| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers | layers met; **68 router markers** (spacing, between the ECO's wiring and other nets) | sign-off routing check |
+| DRC, LVS, antennas | `signoff` | DRC 0 markers in the 108 of the die's 540 windows that the deck checks, and 0 router markers over the whole die; LVS pass; the kit has no antenna rules | **DRC 26 markers** (M2 and M3 corner spacing, M4 spacing) in the deck's 108 windows; LVS pass | sign-off drc, routing and lvs checks |
+| Static IR drop per rail | 3% | VDD 1.68%, VSS 2.37% | VDD 1.68%, VSS 2.37% | sign-off ir check |
+| Power in the workload | stated only | 162.7 mW | 162.7 mW | sign-off power check |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | 99.8% and 99.3% | sign-off coverage check |
 | Mutants caught | sign-off bar | 96.7% | 96.7%, faults 3 of 3 | sign-off mutants and faults checks |
-| SLVT share of cells | at most 25% | 9.9% of 124,825 | 9.9% of 124,970 | own checks (`scripts/check_targets.py`, `scripts/check_vt.py`) |
-| Flops and clock cells LVT | floorplan rule, RVT only where the hold ECO names a flop | met, 58 flops RVT by the hold ECO | met, the same 58 | own checks (`scripts/check_vt.py`) |
+| SLVT share of cells | at most 25% | 9.8% of 125,609 | 9.7% of 125,698 | own checks (`scripts/check_targets.py`, `scripts/check_vt.py`) |
+| Flops and clock cells LVT | floorplan rule, RVT only where the hold ECO names a flop | met, 14 flops RVT by the hold ECO | met, the same 14 | own checks (`scripts/check_vt.py`) |
 | Pin sides and order | estimates west, output east, the rest south | met, order as frozen | met, order as frozen | own checks (`own-pins`, `scripts/check_floorplan.py`) |
-| Register clock insertion delay, clk_core | stated only | mean 353.7 ps at SS (311.9 to 404.2), 218.7 ps at FF | mean 354.0 ps at SS (312.0 to 404.6), 218.9 ps at FF | own checks (`scripts/check_targets.py`) |
+| Register clock insertion delay, clk_core | stated only | mean 381.0 ps at SS (329.7 to 436.7), 233.3 ps at FF | mean 381.2 ps at SS (329.7 to 436.7), 233.4 ps at FF | own checks (`scripts/check_targets.py`) |
 | Scan shift, 16 chains | every chain shifts | pass, 16 chains | pass, 16 chains, the new flop in chain 7 | own checks (`scripts/scan_shift.py`), `scripts/check_revb_flop.py` |
 | Four-state reset | no control output unknown | pass | pass | own checks (`scripts/reset_sim.py`) |
-| Association forms equal | proved | proved at 12 tracks, three lemmas, 1 min 38 s | not proved for revision B | `make proof`, `doc/association_closure.rst` |
+| Association forms equal | proved | proved at 12 tracks, three lemmas, 1 min 40 s (commit 626159b) | not proved for revision B | `make proof`, `doc/association_closure.rst` |
 | Claim trace against the model | identical, cycle for cycle | identical on the workload, plain and restructured forms | equal to revision A with the bit clear | `make ci-claim-trace`, `runs/assoc_claim_trace.rst` |
-| Routed association loop, setup at SS | slack >= 0 | +376.2 ps | +374.1 ps | `make paths`, `runs/chest_paths.txt`; `make revb-paths`, `runs/chest_revb_paths.txt` |
+| Routed association loop, setup at SS | slack >= 0 | +233.0 ps | +232.8 ps (not signed off) | `make paths`, `runs/chest_paths.txt`; `make revb-paths`, `runs/chest_revb_paths.txt` |
 
 ## Building and testing
 
