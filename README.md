@@ -32,17 +32,19 @@ stopped in legalization, because one cell was pushed out of the association regi
 the ECO's exit rule mended (commit 75578e0), `make signoff-b` placed and routed the patch on that database, but the
 spacing mends after routing stopped: the check found 69 markers between the ECO's wiring and other nets, and the
 mending script has no way for one of them, a corner marker on M4. The routed database without the mends was taken
-to its final report and GDS and run through revision B's sign-off (SIGNOFF FAIL: 25 passed; failed frozen, routing, drc and electrical; `make revb-own` 6 of 6). Revision A's sign-off run was
-repeated on its database in a clean checkout of the final tree, with the new bench run, and the views of both
-revisions were built there (run record *Intake frames at the limit of 256*).
+to its final report and GDS and run through revision B's sign-off (SIGNOFF FAIL: 25 passed; failed frozen, routing,
+drc and electrical; `make revb-own` 6 of 6). Revision A's sign-off run was repeated on its database in a clean
+checkout of the final tree, with the new bench run, and the views of both revisions were built there (run record
+*Intake frames at the limit of 256*).
 
 RTL freeze: the RTL was frozen at commit 95df7d2 with 12 tracks, and the only change since is the intake mend of
 commit 626159b. The die is 0 0 269.136 192.240 um and the core 1.080 1.080 268.056 191.160 um, as frozen, and the
 pin order is `doc/pin_order.txt`. The new layout uses every ECO script of the earlier one: the hold ECO swapped 14
 flops, and revision B's ECO runs as before up to its spacing mends.
 
-Open, in `signoff/pending`: revision B's spacing mends on the new layout, and the estimator limitations (half-bin
-error, moved-bin fit, uneven spacing), with their figures. The reference model's choice of scratch region is coarser than the specified rule, which no port output
+Open, in `signoff/pending`: revision B on the new layout (spacing mends, and the routing, DRC, slew and frozen
+misses that follow), and the estimator limitations (half-bin error, moved-bin fit, uneven spacing), with their
+figures. The reference model's choice of scratch region is coarser than the specified rule, which no port output
 shows, and the intake unit test fails on it with two seeds other than its default (intake specification, Reference
 model).
 
