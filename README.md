@@ -111,8 +111,9 @@ checks, and the sign-off command's early checks on the placed database. It print
 | `make pin-order` | writes `doc/pin_order.txt` from the routed database; `make own-pins` compares them |
 
 The build machine has 15 cores and 47 GiB and needs no swap. At `NUM_CORES` = 8, pinned in `flow/flow.mk` because
-the routed result repeats only at a fixed thread count, detailed routing is the largest stage (30.8 GB, 1 h 31 min),
-the sign-off runs take 10.9 and 13.2 GB with their checks side by side, and every other stage stays under 4 GB.
+the routed result repeats only at a fixed thread count, detailed routing is the largest stage (30.2 GB, 1 h 25 min in
+the release run of 1.0.2), the sign-off runs take 10.5 and 12.2 GB with their checks side by side, revision B's
+ECO routing rounds 13.1 GB, and every other stage stays under 4 GB.
 `scripts/memory_trace.py` runs a command and records the resident memory of its process tree, as the release run did.
 `build/` may be a link to a folder elsewhere. Tools needed, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, Yosys with its
