@@ -217,6 +217,37 @@ while {[llength $swept_nets]} {
   odb::dbNet_destroy $net
 }
 
+# ENABLE DRIVE
+# A new flop is an SDFHx1, whose one output is weak, and its loads lie across the association region. On the layout
+# of release 1.0.2 that net reached 14 loads over about 130 um and read 372 ps of slew at SS, against 320. A buffer
+# beside the flop now drives every load but the scan link, which stays on the flop for the hold timing below.
+set drive_master_name BUFx4f_ASAP7_75t_L
+foreach link $scan_links {
+  lassign $link flop successor
+  set output [[$flop findITerm QN] getNet]
+  set name [regsub {\$.*$} [$flop getName] {}]_drive
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $drive_master_name] $name]
+  set driven [odb::dbNet_create $block ${name}_y]
+  set moved_loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getInst] getName] eq [[$successor getInst] getName]
+        && [[$iterm getMTerm] getName] eq [[$successor getMTerm] getName]} continue
+    lappend moved_loads $iterm
+  }
+  foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $driven
+  touch $output
+  touch $driven
+  dict set added_cells $name $buffer
+  dict set flop_place $name [dict get $flop_place [$flop getName]]
+  utl::report "eco_revb: $name ($drive_master_name) drives [llength $moved_loads] loads of [$flop getName]"
+}
+
 # SCAN LINK HOLD
 # A new flop joins its chain after the delay cells that held revision A's link to the next register, which then
 # reaches a register on another leaf straight from the new flop: on the first routed patch that link missed hold by

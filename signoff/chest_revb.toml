@@ -142,10 +142,11 @@ gds = "$revb_layout/6_final.gds"
 start = "$revb_start"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_regs/u_core.cfg_narrow_missed*", "u_assoc._09686_", "u_assoc._09688_", "u_assoc._09690_",
-  "u_assoc._09696_", "u_assoc._09708_", "u_assoc._09715_", "u_assoc._09716_", "u_assoc._09717_", "u_assoc._09718_",
-  "u_assoc._09719_", "u_assoc._09720_"]
-reason = "u_regs/u_core.cfg_narrow_missed is the one new flop, the narrow gate enable, a new sink on its clock gate's leaf, and u_regs/u_core.cfg_narrow_missed_scan_delay* are the delay buffers that its scan link to the next register of the chain needs for hold; the u_assoc gates are the old gate-flag logic that the ECO swept once nothing read it (eco_revb_cells.txt of the run lists them)"
+except = ["u_regs/u_core.cfg_narrow_missed*", "u_assoc._09918_", "u_assoc._09936_", "u_assoc._09937_",
+  "u_assoc._09938_", "u_assoc._09939_", "u_assoc._09940_", "u_assoc._09941_", "u_assoc._09942_", "u_assoc._09943_",
+  "u_assoc._09944_", "u_assoc._09945_", "u_assoc._09946_", "u_assoc._09947_", "u_assoc._09948_", "u_assoc._09949_",
+  "u_assoc._09950_", "u_assoc._09953_", "u_assoc._09954_", "u_assoc._09955_"]
+reason = "u_regs/u_core.cfg_narrow_missed is the one new flop, the narrow gate enable, a new sink on its clock gate's leaf; u_regs/u_core.cfg_narrow_missed_drive is the buffer beside it that drives its loads, and u_regs/u_core.cfg_narrow_missed_scan_delay* are the delay buffers that its scan link to the next register of the chain needs for hold; the u_assoc gates are the old gate-flag logic of the start database that the ECO swept once nothing read it (eco_revb_cells.txt of the run lists them)"
 
 # ECO SIZE
 # The requirements allow 250 cells added or moved.
