@@ -24,9 +24,9 @@ set tech [ord::get_db_tech]
 set overlap [expr {[info exists ::env(CHEST_ECO_PATCH_OVERLAP)] ? $::env(CHEST_ECO_PATCH_OVERLAP) : 4}]
 set near 100
 # A marker's box lies between the two wires' corners, though not always from corner to corner: the wires are looked
-# for within this many database units of it, so their ends may lie as far apart along the track as the box is long
-# and this much more. On M4 the box of a corner marker can stop well short of the far wire (release 1.0.2: a box 39
-# long between ends 68 apart).
+# for within this many database units of it on every side, so their ends may lie as far apart along the track as the
+# box is long and this much more at each end. On M4 the box of a corner marker can lie well inside the gap (on the
+# layout of release 1.0.2, boxes 39 and 16 long between ends 68 apart).
 set reach 50
 set ways 3
 set routed [chest_read_names $::env(CHEST_ECO_ROUTED_NETS)]
@@ -135,7 +135,7 @@ proc marker_pair {layer box net_a net_b} {
         set along [expr {max($ay0, $by0) - min($ay1, $by1)}]
         set across [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
       }
-      if {$along < 0 || $along > $extent + $reach || $across <= 0 || $across > $reach} continue
+      if {$along < 0 || $along > $extent + 2 * $reach || $across <= 0 || $across > $reach} continue
       if {![llength $best] || $along + $across < $best_gap} {
         set best [list $horizontal $a $b]
         set best_gap [expr {$along + $across}]
