@@ -17,13 +17,19 @@ def resident_kb(pid):
     return 0
 
 
+# A process started from a thread is listed under that thread's task, not under the main one.
 def children(pid):
     found = []
     try:
-        with open(f"/proc/{pid}/task/{pid}/children") as listing:
-            found = [int(child) for child in listing.read().split()]
+        tasks = os.listdir(f"/proc/{pid}/task")
     except (FileNotFoundError, ProcessLookupError):
-        pass
+        return found
+    for task in tasks:
+        try:
+            with open(f"/proc/{pid}/task/{task}/children") as listing:
+                found.extend(int(child) for child in listing.read().split())
+        except (FileNotFoundError, ProcessLookupError):
+            pass
     return found
 
 
