@@ -185,11 +185,10 @@ association is not proved against it.
 Routed slack
 ------------
 
-The slacks below are the worst setup slack at SS with extracted parasitics, from the sign-off runs of release 1.0.2
-on its databases: revision A laid out by ``make signoff`` at commit 626159b and revision B by ``make signoff-b`` at
-commit 75578e0. Revision B's database lacks its spacing mends and is not signed off, so its column rests on wiring
-that still holds 69 spacing markers. The claim loop comes from ``make paths`` and ``make revb-paths``, and every other figure
-from the endpoint slacks of each run's timing in mode func at SS.
+The slacks below are the worst setup slack at SS with extracted parasitics, from the sign-off runs of the databases
+that are handed over: revision A laid out by ``make signoff`` at commit 626159b and revision B by ``make signoff-b``
+at commit 5dd250d on that database. The claim loop comes from ``make paths`` and ``make revb-paths``, and every other
+figure from the endpoint slacks of each run's timing in mode func at SS.
 
 .. list-table::
    :header-rows: 1
@@ -199,19 +198,19 @@ from the endpoint slacks of each run's timing in mode func at SS.
      - Revision B, routed slack at SS
    * - Claim loop, ``taken_q`` to ``taken_q``
      - +233.0 ps (``taken_q[3]`` to ``taken_q[11]``)
-     - +232.8 ps (``taken_q[3]`` to ``taken_q[11]``)
+     - +234.9 ps (``taken_q[3]`` to ``taken_q[11]``)
    * - Gate flags, into ``candidate_q``
      - +203.8 ps (``candidate_q[8]``, from ``bin_ahead_q[0]``)
-     - +111.3 ps (``candidate_q[2]``, from ``state[2]``)
+     - +109.2 ps (``candidate_q[2]``, from ``state[2]``)
    * - Order bits, into ``before_q``
      - +123.9 ps (``before_q[60]``, from ``bin_ahead_q[0]``)
-     - +117.2 ps (``before_q[60]``, from ``bin_ahead_q[0]``)
+     - +120.8 ps (``before_q[60]``, from ``bin_ahead_q[0]``)
    * - Worst path ending in ``u_assoc``
      - +29.6 ps (``u_assoc/track_presence[60]``, from the detector)
-     - +30.0 ps (``u_assoc/track_presence[60]``, from the detector)
+     - +33.3 ps (``u_assoc/track_presence[60]``, from the detector)
 
 In revision A the worst claim-loop path runs through a hold buffer (``hold23166``, 159 ps at SS) that the flow's hold
 repair put after ``taken_q[3]``, and it still keeps 233 ps.
 
-In revision B the gate flags' worst path starts at the association's state register. The gate flags lose 92 ps and the order bits 7 ps against revision A, and both keep more than 100 ps. The
-claim loop changes by 0.2 ps.
+In revision B the gate flags' worst path starts at the association's state register. The gate flags lose 95 ps and
+the order bits 3 ps against revision A, and both keep more than 100 ps. The claim loop gains 1.9 ps.

@@ -406,10 +406,10 @@ when the pin order differs from the frozen one.
 Figures from the final runs
 ---------------------------
 
-The revision A and B columns come from the sign-off runs of the databases that are handed over, both from the one
-release 1.0.2 (run record *Intake frames at the limit of 256*): revision A's database from ``make signoff`` in a clean
-checkout of commit 626159b and revision B's from ``make signoff-b`` at commit 75578e0, both signed off in a clean
-checkout of the final tree. The earlier figures are from the run record *Rebuilt grid and scan output buffers at 12
+The revision A and B columns come from the sign-off runs of the databases that are handed over. Revision A's
+database comes from ``make signoff`` in a clean checkout of commit 626159b, signed off again in a clean checkout of
+commit 15f2667 (run record *Intake frames at the limit of 256*). Revision B's comes from ``make signoff-b`` at commit
+5dd250d on that database (run record *Revision B on the layout of release 1.0.2*). The earlier figures are from the run record *Rebuilt grid and scan output buffers at 12
 tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* at global routing.
 
 .. list-table::
@@ -421,11 +421,11 @@ tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* a
      - Earlier run
    * - Commit of the views (``chest_source.txt``)
      - 15f2667, from the database of ``make signoff`` at 626159b
-     - 04a8249, from the unmended database of ``make signoff-b`` at 75578e0
+     - 5dd250d, from the database of ``make signoff-b`` at 5dd250d
      -
    * - Sign-off verdict and run record
      - SIGNOFF PASS; Intake frames at the limit of 256
-     - SIGNOFF FAIL (frozen, routing, drc, electrical), not signed off; Intake frames at the limit of 256
+     - SIGNOFF PASS; Revision B on the layout of release 1.0.2
      -
    * - Setup slack, mode func, slow
      - +16.0 ps
@@ -433,15 +433,15 @@ tracks*, except the insertion delays, which are from *Clock tree at 12 tracks* a
      - +16.5 ps
    * - Hold slack, mode func, fast
      - +3.6 ps (+8.4 ps at slow)
-     - +3.8 ps (+8.8 ps at slow)
+     - +3.9 ps (+8.8 ps at slow)
      - -1.6 ps on 4 endpoints
    * - Setup slack, mode shift, slow
      - +565 ps
-     - +462 ps
+     - +508 ps
      - not recorded
    * - Hold slack, mode shift, fast
      - +3.6 ps
-     - +3.8 ps
+     - +3.9 ps
      - not recorded
    * - Static IR drop, VDD and VSS
      - 1.68%, 2.37%

@@ -1,49 +1,40 @@
 Releases
 ========
 
-Release 1.0.2
+Release 1.0.3
 -------------
 
-Release 1.0.2 of ``chest`` contains revision A, routed to GDS at 12 tracks and closed by a hold ECO, and revision B,
-the narrow gate enable, as an ECO on revision A's routed database. Revision A is signed off. Revision B is not, since
-its ECO stops in the spacing mends on the new layout.
+Release 1.0.3 of ``chest`` contains revision A, routed to GDS at 12 tracks and closed by a hold ECO, and revision B,
+the narrow gate enable, as an ECO on revision A's routed database. Both are signed off. The RTL and revision A's
+database are those of release 1.0.2. This release finishes revision B's ECO on that database.
 
 What changed, and why:
 
-- The intake mishandled a frame that reached 256 estimates and was not its occasion's last. Only mismatched
-  occasions and fragments that keep an invalid descriptor reach that limit. The next frame was decided from the
-  estimate being taken, so the occasion ended after the frame (rec_last on its last output, both counters one too
-  high) or gained an empty frame under the old tag. The intake now judges the next frame from the queue entry
-  behind the head, or the capture flop, so the next frame still starts in the cycle after the 256th sample
-  (commit 626159b). The intake specification states the rule.
-- The bench run frame_limit covers such frames in nine groups, with input gaps and output backpressure. It fails on
-  release 1.0.1's RTL and passes on this one. The intake unit test now also checks that no cycle is lost at a frame
-  boundary when the next estimate was there in time.
-- Revision A was laid out again from synthesis with the same flow, grid and outline. Its hold ECO swapped 14 flops
-  to RVT.
-- The revision B ECO takes a cell of another unit out of the association region by the shortest way that has room
-  (commit 75578e0). On the new database the shortest way for one cell led against the track store, where
-  legalization found no site.
-- The documents now say when the gate width and threshold are copied (when the occasion starts), that the sustained
-  rate is an average over a run of occasions, which two inputs steer logic within the cycle (rec_ready and reg_req),
-  and that the record's narrow_missed field is reserved.
+- A BUFx4f beside the new enable flop drives every load of the flop but its scan link (commit beb310f). The flop
+  alone drove 14 loads across the association region, and 15 pins read up to 372 ps of slew at SS against 320.
+- The spacing mends accept a corner pair whose wire ends lie up to the marker's length plus 50 nm at each end apart
+  (commits beb310f and 7feec93). On M4 the router's corner markers lay inside gaps of 68 nm, beyond the fixed 50 nm
+  that the mends searched.
+- The frozen check's exception list names the 19 gates that the ECO sweeps on this database, in place of the 11 it
+  swept on the earlier one.
+- ``scripts/memory_trace.py`` counts processes started from any thread (commit 5dd250d). It missed most of the
+  sign-off command's checks, so its earlier sign-off figures were too low.
 
-Build machine: 15 cores and 47 GiB, no swap needed, ``NUM_CORES`` = 8. No stage passed 30.2 GB resident.
+Build machine: 15 cores and 47 GiB, no swap needed, ``NUM_CORES`` = 8.
 
 Revision A
 ~~~~~~~~~~
 
 - RTL frozen at commit 95df7d2 and mended at 626159b. Outline and pin order as frozen.
-- ``make signoff`` from a clean checkout of commit 626159b, 11:47 to 14:48 for revision A (3 h 1 min): SIGNOFF PASS
-  (27 passed, the rest not applicable), ``make signoff-own`` 6 of 6. The sign-off run again in a clean checkout of
-  the final tree (commit 15f2667), with frame_limit, on the same database: SIGNOFF PASS (27 passed), ``make
-  signoff-own`` 6 of 6.
+- ``make signoff`` from a clean checkout of commit 626159b (release 1.0.2): SIGNOFF PASS (27 passed, the rest not
+  applicable), ``make signoff-own`` 6 of 6. The sign-off run again in a clean checkout of commit 15f2667, with the
+  bench run frame_limit, on the same database: SIGNOFF PASS (27 passed), ``make signoff-own`` 6 of 6.
 - Setup +16.0 ps at SS, hold +8.4 ps at SS, +5.2 at TT and +3.6 at FF. IR drop 1.68% on VDD and 2.37% on VSS. Power
   162.7 mW in the workload.
 - DRC: 0 markers in the 108 of the die's 540 windows that the sign-off deck checks, and 0 markers from the router's
   own check over the whole die.
-- Hand-off views: ``make handoff`` into ``build/handoff/revision_a`` in the final tree's checkout. Their
-  ``chest_source.txt`` names commit 15f2667 and the database's SHA-256.
+- Hand-off views: ``make handoff`` into ``build/handoff/revision_a``. Their ``chest_source.txt`` names commit
+  15f2667 and the database's SHA-256.
 
 Revision B
 ~~~~~~~~~~
@@ -51,24 +42,21 @@ Revision B
 - The narrow gate enable ASSOC_CTRL[4], specified in the interface specification (Registers, and Where requests
   meet), as the patch ``eco/chest_revb.patch`` to a copy of the RTL, with its reference model option, unit and bench
   cases, faults and a claim trace equal to revision A's with the bit clear.
-- **Not signed off in this release.** ``make signoff-b`` at commit 75578e0 on revision A's new database added 108
-  cells and removed 19, and routed them in two rounds of 231 and 242 nets with the other nets held. Its spacing check
-  then found 69 markers between the ECO's wiring and other nets, and the mending script stopped on an M4 corner
-  marker that it cannot pair (``signoff/pending``, revb_spacing_mend).
-- The routed database without the mends was taken to its final report and GDS with the flow's own steps and run
-  through revision B's sign-off at commit 04a8249: SIGNOFF FAIL, 25 passed, with four checks failed. Routing has 68
-  spacing markers and the DRC deck 26, all at the ECO's wiring. Electrical has 15 pins over the 320 ps slew limit at
-  SS (372 ps worst, at the ECO's cells). The frozen check fails because its exception list names the 11 gates that
-  the ECO removed on the earlier layout, not the 19 it removed on this one. Setup +16.0 ps, hold +3.8 ps at FF, IR
-  drop 1.68% and 2.37%, ECO size 108 of 250, equivalence with revision B's RTL, bench, mutants and faults pass.
-- ``make revb-check`` passed (the new flop on the gate width's leaf, in chain 7) and ``make revb-own`` passed (6 of 6).
-- Hand-off views: ``make handoff-revb`` into ``build/handoff/revision_b`` from that unmended database. Their
-  ``chest_source.txt`` names commit 04a8249. Release 1.0.1's revision B was signed off, but it is built on the
-  intake before the mend.
+- ``make signoff-b NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 5dd250d on revision A's database: 111 cells added
+  and 19 removed, two held routing rounds of 234 and 245 nets, spacing checks of 65, 2, 4 and 0 markers, then
+  SIGNOFF PASS (29 passed, the rest not applicable) and ``make revb-own`` 6 of 6. The frozen check counts 0 cells
+  moved and 0 resized.
+- Setup +16.0 ps at SS, hold +8.8 ps at SS, +5.6 at TT and +3.9 at FF. IR drop 1.68% and 2.37%. Worst data slew
+  253 ps. DRC and router markers 0.
+- Hand-off views: ``make handoff-revb`` into ``build/handoff/revision_b``. Their ``chest_source.txt`` names commit
+  5dd250d and the database's SHA-256.
 
 Both revisions
 ~~~~~~~~~~~~~~
 
+- No single ``make signoff`` from one clean checkout built both revisions of this release. One was started, and its
+  detailed router was killed for memory beside revision B's sign-off run (run record *Revision B on the layout of
+  release 1.0.2*).
 - The association forms are proved equal at 12 tracks (``make proof`` at commit 626159b), and the claim trace of the
   sustained workload equals the model's in both forms (``make ci-claim-trace``).
 - The integration note is :doc:`integration`, and the association loop's closure note is
@@ -76,6 +64,14 @@ Both revisions
 - Open: the estimator limitations listed in ``signoff/pending`` with their figures. The association forms' proof
   covers revision A only. The reference model's scratch choice is coarser than the specified rule (intake
   specification, Reference model).
+
+Release 1.0.2
+-------------
+
+Release 1.0.2 (commit 6d23d23) mended the intake's handling of a frame that reaches 256 estimates and is not its
+occasion's last, added the bench run frame_limit, and laid revision A out again from synthesis, signed off by one
+``make signoff`` at commit 626159b. Revision B's ECO on the new database stopped in its spacing mends, and revision B
+was handed over unmended and not signed off (run record *Intake frames at the limit of 256*).
 
 Release 1.0.1
 -------------

@@ -219,8 +219,8 @@ while {[llength $swept_nets]} {
 
 # ENABLE DRIVE
 # A new flop is an SDFHx1, whose one output is weak, and its loads lie across the association region. On the layout
-# of release 1.0.2 that net reached 14 loads over about 130 um and read 372 ps of slew at SS, against 320. A buffer
-# beside the flop now drives every load but the scan link, which stays on the flop for the hold timing below.
+# of release 1.0.2 that net reached 14 loads in a box of 27 by 71 um and read 372 ps of slew at SS, against 320. A
+# buffer beside the flop now drives every load but the scan link, which stays on the flop for the hold timing below.
 set drive_master_name BUFx4f_ASAP7_75t_L
 foreach link $scan_links {
   lassign $link flop successor

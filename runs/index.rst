@@ -207,5 +207,29 @@ macros. The record of each run names its RTL.
      - 0
      - 68 router markers, 26 DRC markers
      - 31,640
+   * - :doc:`revb_relayout`, release run attempt from a clean checkout of 6d23d23
+     - detailed routing of revision A, killed for memory after 70 min beside revision B's sign-off run
+     - none
+     - none
+     - none
+     - 0
+     - none
+     - none
+   * - :doc:`revb_relayout`, revision B with the drive buffer (beb310f)
+     - revision B ECO routed in two rounds; spacing mends stopped on a second M4 corner marker
+     - none
+     - none
+     - none
+     - 0
+     - 65 spacing markers (ECO's check)
+     - none
+   * - :doc:`revb_relayout`, revision B mended (7feec93, then whole at 5dd250d)
+     - spacing mends in three rounds, GDS, whole sign-off run (SIGNOFF PASS)
+     - +16.0 (func, sign-off at SS)
+     - 0
+     - +3.9; +8.8 at SS (func, sign-off at FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 31,640
 
 Other records: :doc:`assoc_claim_trace`, :doc:`revb_eco`, :doc:`workload_throughput`, :doc:`detector_threshold`, :doc:`assoc_forms`.

@@ -198,7 +198,7 @@ built views from this database in 13.5 min. Their ``chest_source.txt`` names com
 
 What revision B still needs on this layout, none of it tried here: a mend for the M4 corner marker's form (or
 another routing round for the nets that the markers name), the frozen check's exception list written from this
-ECO's removed cells, and buffering of the 15 slew misses.
+ECO's removed cells, and buffering of the 15 slew misses. These followed in the run record *Revision B on the layout of release 1.0.2*.
 
 .. list-table::
    :header-rows: 1

@@ -16,45 +16,45 @@ region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-Release 1.0.2 hands over revision A, **signed off** by the sign-off command (SIGNOFF PASS), and revision B, which is
-**not signed off**: its ECO on the new layout stops in the spacing mends, and its database is handed over unmended.
+Release 1.0.3 hands over revision A and revision B. Each has SIGNOFF PASS from the sign-off command on its own
+database, from make targets run at two commits, but no single `make signoff` has yet built both (see below).
 
-Release 1.0.2 mends the intake. A frame that reached 256 estimates and was not its occasion's last (only mismatched
+Release 1.0.2 mended the intake. A frame that reached 256 estimates and was not its occasion's last (only mismatched
 occasions and fragments reach that limit) decided the next frame from the estimate it was taking, so the occasion
 ended early or gained an empty frame, with rec_last set too soon and both counters one too high. The intake now
 judges the next frame from the queue entry behind the head, with no cycle lost at the boundary. The bench run
 frame_limit fails on the earlier RTL and passes on this one, and the intake unit test checks the boundary's timing.
 
-Revision A was laid out again from synthesis. One `make signoff` from a clean checkout of commit 626159b, with
+Revision A was then laid out again from synthesis. One `make signoff` from a clean checkout of commit 626159b, with
 `build/` empty and `NUM_CORES` = 8, on a machine of 15 cores and 47 GiB without swap, built revision A to GDS and
-signed it off (SIGNOFF PASS, 27 passed, the rest not applicable; `make signoff-own` 6 of 6). Its revision B ECO then
-stopped in legalization, because one cell was pushed out of the association region against the track store. With
-the ECO's exit rule mended (commit 75578e0), `make signoff-b` placed and routed the patch on that database, but the
-spacing mends after routing stopped: the check found 69 markers between the ECO's wiring and other nets, and the
-mending script has no way for one of them, a corner marker on M4. The routed database without the mends was taken
-to its final report and GDS and run through revision B's sign-off (SIGNOFF FAIL: 25 passed; failed frozen, routing,
-drc and electrical; `make revb-own` 6 of 6). Revision A's sign-off run was repeated on its database in a clean
-checkout of the final tree, with the new bench run, and the views of both revisions were built there (run record
-*Intake frames at the limit of 256*).
+signed it off (SIGNOFF PASS, 27 passed, the rest not applicable; `make signoff-own` 6 of 6). Release 1.0.3 finishes
+revision B's ECO on that database. A buffer beside the new enable flop now drives the flop's loads, the spacing
+mends pair a corner marker whose box lies inside a wider gap, and the frozen check's exception list names the gates
+that this ECO sweeps. `make signoff-b` at commit 5dd250d then built revision B on revision A's database and signed
+it off (SIGNOFF PASS, 29 passed; `make revb-own` 6 of 6), and the views of both revisions were built (run record
+*Revision B on the layout of release 1.0.2*).
+
+No single `make signoff` from one clean checkout has built both revisions of this release. One was started and its
+detailed router was killed for memory beside revision B's sign-off run, whose memory the trace had undercounted.
 
 RTL freeze: the RTL was frozen at commit 95df7d2 with 12 tracks, and the only change since is the intake mend of
 commit 626159b. The die is 0 0 269.136 192.240 um and the core 1.080 1.080 268.056 191.160 um, as frozen, and the
 pin order is `doc/pin_order.txt`. The new layout uses every ECO script of the earlier one: the hold ECO swapped 14
-flops, and revision B's ECO runs as before up to its spacing mends.
+flops, and revision B's ECO runs with the mends above.
 
-Open, in `signoff/pending`: revision B on the new layout (spacing mends, and the routing, DRC, slew and frozen
-misses that follow), and the estimator limitations (half-bin error, moved-bin fit, uneven spacing), with their
-figures. The reference model's choice of scratch region is coarser than the specified rule, which no port output
+Open, in `signoff/pending`: the single release run of both revisions, and the estimator limitations (half-bin
+error, moved-bin fit, uneven spacing), with their figures. The reference model's choice of scratch region is coarser than the specified rule, which no port output
 shows, and the intake unit test fails on it with two seeds other than its default (intake specification, Reference
 model).
 
 ## Targets and measured results
 
-Both revisions' figures come from release 1.0.2 (run record *Intake frames at the limit of 256*): the databases of
-`make signoff` at commit 626159b (revision A) and `make signoff-b` at commit 75578e0 (revision B), the sign-off rows
-from the sign-off runs in clean checkouts of the final tree (revision A at commit 15f2667, revision B at 04a8249), recorded in
-`runs/signoff.csv`, and the own-check rows from `make signoff-own` and `make revb-own` there. The routed
-association loop is from `make paths` and `make revb-paths` on those runs.
+Revision A's figures come from its database of `make signoff` at commit 626159b, with the sign-off rows from its
+sign-off run in a clean checkout of the final tree of release 1.0.2 at commit 15f2667 (run record *Intake frames at
+the limit of 256*). Revision B's come from `make signoff-b` at commit 5dd250d on that database (run record *Revision
+B on the layout of release 1.0.2*). Both are recorded in `runs/signoff.csv`, the own-check rows are from `make
+signoff-own` and `make revb-own` in the same checkouts, and the routed association loop is from `make paths` and
+`make revb-paths` on those runs.
 
 | Target | Limit | Revision A | Revision B | Commit, run |
 | --- | --- | --- | --- | --- |
@@ -62,23 +62,23 @@ association loop is from `make paths` and `make revb-paths` on those runs.
 | Latency, last input to last output, worst of the sign-off latency run (seven occasions of 1 to 40 PRBs, each sent when the block is empty) | 5,120 at 12 tracks | 3,851 | 3,851 | sign-off bench `+test=latency` |
 | Back-to-back bundled occasions of one context | stated only | 5,356 cycles each | 5,356 cycles each | sign-off bench `+test=same_context` |
 | Tracks per context | 12 to 20 | 12 | 12 | RTL 626159b |
-| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +16.0 ps in func, +565 ps in shift | +16.0 ps in func, +462 ps in shift (not signed off) | sign-off slack check |
-| Hold at SS, TT and FF | slack >= 0 | +8.4 ps at SS, +5.2 at TT, +3.6 at FF, both modes | +8.8 ps at SS, +5.5 at TT, +3.8 at FF, both modes | sign-off slack check |
+| Setup, clk_core 1,017.25 ps at SS | slack >= 0 | +16.0 ps in func, +565 ps in shift | +16.0 ps in func, +508 ps in shift | sign-off slack check |
+| Hold at SS, TT and FF | slack >= 0 | +8.4 ps at SS, +5.2 at TT, +3.6 at FF, both modes | +8.8 ps at SS, +5.6 at TT, +3.9 at FF, both modes | sign-off slack check |
 | Port registers within 5% of the period of their mean arrival | 50.9 ps | 44.5 ps at SS | 44.7 ps at SS | sign-off clocks check |
 | Clock slew at the sinks | 60 ps at TT | 42.7 ps | 42.7 ps | sign-off clocks check |
-| Slew on data nets | 320 ps at SS | 253 ps | **missed**: 15 pins over, worst 372 ps at `u_assoc/eco_revb_cell_9/A` | sign-off electrical check |
+| Slew on data nets | 320 ps at SS | 253 ps | 253 ps | sign-off electrical check |
 | Outline | 1.4:1, long side west-east | 269.136 x 192.240 um die (1.400) | the same (frozen) | sign-off goals; frozen check of revision B |
 | Starting utilization | 56% | 56.4% of the frozen core by the synthesized area (56.0% at RTL freeze); 62.3% routed | placement check passed | `flow/size_core.py` on the release run's synthesis; own floorplan check; sign-off placement check |
 | Synthesized cells | about 117,000 planned, ceiling 234,000 (first estimate 50,000) | 116,627 (108,288 without buffers and ties) | 116,706 (108,375) | sign-off size check |
-| Cells as placed | corrected estimate 117,000 | 125,609 (1.07 times; 2.5 times the first estimate) | 125,698 | sign-off placement figures; own checks |
-| ECO cells added and moved | 250 (revision B) | not applicable | 108 added (1 delay buffer), 19 removed; **frozen check failed**: its exception list names the earlier layout's 11 removed gates, not these 19 | sign-off goals and frozen check of revision B |
-| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers | layers met; **68 router markers** (spacing, between the ECO's wiring and other nets) | sign-off routing check |
-| DRC, LVS, antennas | `signoff` | DRC 0 markers in the 108 of the die's 540 windows that the deck checks, and 0 router markers over the whole die; LVS pass; the kit has no antenna rules | **DRC 26 markers** (M2 and M3 corner spacing, M4 spacing) in the deck's 108 windows; LVS pass | sign-off drc, routing and lvs checks |
+| Cells as placed | corrected estimate 117,000 | 125,609 (1.07 times; 2.5 times the first estimate) | 125,701 | sign-off placement figures; own checks |
+| ECO cells added and moved | 250 (revision B) | not applicable | 111 added (a drive buffer and 3 delay buffers for the new flop among them), 19 removed, 0 moved; frozen check passed | sign-off goals and frozen check of revision B |
+| Signal routing M2 to M7, M8/M9 power | layers | met, 0 router markers | met, 0 router markers | sign-off routing check |
+| DRC, LVS, antennas | `signoff` | DRC 0 markers in the 108 of the die's 540 windows that the deck checks, and 0 router markers over the whole die; LVS pass; the kit has no antenna rules | DRC 0 markers in the deck's 108 windows, 0 router markers over the whole die; LVS pass | sign-off drc, routing and lvs checks |
 | Static IR drop per rail | 3% | VDD 1.68%, VSS 2.37% | VDD 1.68%, VSS 2.37% | sign-off ir check |
 | Power in the workload | stated only | 162.7 mW | 162.7 mW | sign-off power check |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | 99.8% and 99.3% | sign-off coverage check |
 | Mutants caught | sign-off bar | 96.7% | 96.7%, faults 3 of 3 | sign-off mutants and faults checks |
-| SLVT share of cells | at most 25% | 9.8% of 125,609 | 9.7% of 125,698 | own checks (`scripts/check_targets.py`, `scripts/check_vt.py`) |
+| SLVT share of cells | at most 25% | 9.8% of 125,609 | 9.7% of 125,701 | own checks (`scripts/check_targets.py`, `scripts/check_vt.py`) |
 | Flops and clock cells LVT | floorplan rule, RVT only where the hold ECO names a flop | met, 14 flops RVT by the hold ECO | met, the same 14 | own checks (`scripts/check_vt.py`) |
 | Pin sides and order | estimates west, output east, the rest south | met, order as frozen | met, order as frozen | own checks (`own-pins`, `scripts/check_floorplan.py`) |
 | Register clock insertion delay, clk_core | stated only | mean 381.0 ps at SS (329.7 to 436.7), 233.3 ps at FF | mean 381.2 ps at SS (329.7 to 436.7), 233.4 ps at FF | own checks (`scripts/check_targets.py`) |
@@ -86,7 +86,7 @@ association loop is from `make paths` and `make revb-paths` on those runs.
 | Four-state reset | no control output unknown | pass | pass | own checks (`scripts/reset_sim.py`) |
 | Association forms equal | proved | proved at 12 tracks, three lemmas, 1 min 40 s (commit 626159b) | not proved for revision B | `make proof`, `doc/association_closure.rst` |
 | Claim trace against the model | identical, cycle for cycle | identical on the workload, plain and restructured forms | equal to revision A with the bit clear | `make ci-claim-trace`, `runs/assoc_claim_trace.rst` |
-| Routed association loop, setup at SS | slack >= 0 | +233.0 ps | +232.8 ps (not signed off) | `make paths`, `runs/chest_paths.txt`; `make revb-paths`, `runs/chest_revb_paths.txt` |
+| Routed association loop, setup at SS | slack >= 0 | +233.0 ps | +234.9 ps | `make paths`, `runs/chest_paths.txt`; `make revb-paths`, `runs/chest_revb_paths.txt` |
 
 ## Building and testing
 
