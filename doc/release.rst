@@ -20,7 +20,8 @@ What changed, and why:
 - ``scripts/memory_trace.py`` counts processes started from any thread (commit 5dd250d). It missed most of the
   sign-off command's checks, so its earlier sign-off figures were too low.
 
-Build machine: 15 cores and 47 GiB, no swap needed, ``NUM_CORES`` = 8.
+Build machine: 15 cores and 47 GiB, no swap needed, ``NUM_CORES`` = 8. Detailed routing peaks at 30.2 GB and a
+sign-off run at 22 to 26 GB, so the two must not run side by side.
 
 Revision A
 ~~~~~~~~~~
@@ -28,7 +29,8 @@ Revision A
 - RTL frozen at commit 95df7d2 and mended at 626159b. Outline and pin order as frozen.
 - ``make signoff`` from a clean checkout of commit 626159b (release 1.0.2): SIGNOFF PASS (27 passed, the rest not
   applicable), ``make signoff-own`` 6 of 6. The sign-off run again in a clean checkout of commit 15f2667, with the
-  bench run frame_limit, on the same database: SIGNOFF PASS (27 passed), ``make signoff-own`` 6 of 6.
+  bench run frame_limit, on the same database: SIGNOFF PASS (27 passed), ``make signoff-own`` 6 of 6. Once more at
+  commit 5dd250d, beside revision B's: SIGNOFF PASS (27 passed), ``make signoff-own`` 6 of 6.
 - Setup +16.0 ps at SS, hold +8.4 ps at SS, +5.2 at TT and +3.6 at FF. IR drop 1.68% on VDD and 2.37% on VSS. Power
   162.7 mW in the workload.
 - DRC: 0 markers in the 108 of the die's 540 windows that the sign-off deck checks, and 0 markers from the router's

@@ -107,6 +107,10 @@ machine of 15 cores and 47 GiB without swap, under ``scripts/memory_trace.py`` (
      - 9 min, then stopped
      - 2.7
 
+The sign-off figure is too low, since the trace then missed the processes that the sign-off command starts from
+its worker threads (run record *Revision B on the layout of release 1.0.2*, where the same run took 22.1 GB at
+``-j 6``).
+
 Global routing ended with no overflow, and the flow's repair after it left setup at -0.010 ps and hold at +10.0 ps
 (its margin) on estimated parasitics. The router's marker counts after its seven passes were 34,353, 3,527, 2,057, 34,
 3, 3 and 0. The hold ECO swapped 14 flops to RVT (58 on the earlier layout)::

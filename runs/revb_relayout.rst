@@ -72,8 +72,18 @@ Runs
        own checks: 6 passed, 0 failed
        memory trace: 73.4 min, peak total 26.0 GB, peak single 12.2 GB (python3 ... signoff), exit 0
 
-   The peak of 26.0 GB is the sign-off run with its checks side by side. The held routing rounds took 8.9 GB.
-   Record is not applicable in a run with ``--record``, which wrote the run's figures into ``runs/signoff.csv``.
+   The peak of 26.0 GB is the sign-off run with its checks side by side. The held routing rounds took 9.1 GB and
+   the spacing checks 4.7 GB. Record is not applicable in a run with ``--record``, which wrote the run's figures
+   into ``runs/signoff.csv``.
+
+#. ``make signoff-run NUM_CORES=6 SIGNOFF_ARGS=--record`` and ``make signoff-own`` for revision A in the same
+   checkout at commit 5dd250d, on revision A's database, beside ``make handoff-revb``::
+
+       SIGNOFF PASS chest: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+       memory trace: 36.5 min, peak total 22.1 GB, peak single 10.0 GB (python3 ... signoff), exit 0
+       own checks: 6 passed, 0 failed
+
+   Its recorded figures equal revision A's rows in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +141,8 @@ Open
 ----
 
 - No single ``make signoff`` from one clean checkout has built and signed off both revisions of this release.
-  Revision A comes from ``make signoff`` at commit 626159b and revision B from ``make signoff-b`` at commit 5dd250d
-  on that database, in a checkout of the final tree. The commits between change the testbench, the documents and
+  Revision A's database comes from ``make signoff`` at commit 626159b, and both sign-off runs and revision B's ECO
+  ran at commit 5dd250d in a checkout of the final tree. The commits between change the testbench, the documents and
   revision B's ECO scripts, none of which revision A's flow reads.
 - The spacing check still looks only at windows around the ECO's nets, and markers inside a single net's own wiring
   (8 here) are logged and not mended. The sign-off routing check over the whole die and the deck on its 108 windows

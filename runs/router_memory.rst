@@ -194,7 +194,11 @@ each flow step, and the trace gives the total of every process running at once.
      - 30.8
 
 A GB here is a million of the kilobytes (1,024 bytes) that the flow's time lines and ``/proc`` give, as in the
-earlier records. The make ended with exit status 0. ``make handoff``, run beside revision B's stages once revision A
+earlier records. The two sign-off figures are too low. The trace then followed only the processes started from a
+process's main thread, and the sign-off command starts its checks from worker threads. Traced with every thread's
+children, the sign-off runs of release 1.0.3 took 22.1 GB (revision A, ``-j 6``) and 26.0 GB (revision B, ``-j 8``),
+run record *Revision B on the layout of release 1.0.2*. The detailed router is one process, and its figure
+stands. The make ended with exit status 0. ``make handoff``, run beside revision B's stages once revision A
 was signed off, took 11.5 min at 3.1 GB, and ``make handoff-revb`` ran after the make (10.6 min, 3.1 GB).
 
 The router's lines, against those quoted at the top::

@@ -16,8 +16,9 @@ region, intake orange, reconstruction pink, reorder yellow, registers purple.
 
 ## Status
 
-Release 1.0.3 hands over revision A and revision B. Each has SIGNOFF PASS from the sign-off command on its own
-database, from make targets run at two commits, but no single `make signoff` has yet built both (see below).
+Release 1.0.3 hands over revision A and revision B. Both have SIGNOFF PASS from the sign-off command, run on each
+revision's database at commit 5dd250d, but no single `make signoff` from a clean checkout has yet built both (see
+below).
 
 Release 1.0.2 mended the intake. A frame that reached 256 estimates and was not its occasion's last (only mismatched
 occasions and fragments reach that limit) decided the next frame from the estimate it was taking, so the occasion
@@ -31,8 +32,9 @@ signed it off (SIGNOFF PASS, 27 passed, the rest not applicable; `make signoff-o
 revision B's ECO on that database. A buffer beside the new enable flop now drives the flop's loads, the spacing
 mends pair a corner marker whose box lies inside a wider gap, and the frozen check's exception list names the gates
 that this ECO sweeps. `make signoff-b` at commit 5dd250d then built revision B on revision A's database and signed
-it off (SIGNOFF PASS, 29 passed; `make revb-own` 6 of 6), and the views of both revisions were built (run record
-*Revision B on the layout of release 1.0.2*).
+it off (SIGNOFF PASS, 29 passed; `make revb-own` 6 of 6). In the same checkout revision A's sign-off run was
+repeated on its database (SIGNOFF PASS, 27 passed; `make signoff-own` 6 of 6), and revision B's views were built
+(run record *Revision B on the layout of release 1.0.2*).
 
 No single `make signoff` from one clean checkout has built both revisions of this release. One was started and its
 detailed router was killed for memory beside revision B's sign-off run, whose memory the trace had undercounted.
@@ -42,10 +44,10 @@ commit 626159b. The die is 0 0 269.136 192.240 um and the core 1.080 1.080 268.0
 pin order is `doc/pin_order.txt`. The new layout uses every ECO script of the earlier one: the hold ECO swapped 14
 flops, and revision B's ECO runs with the mends above.
 
-Open, in `signoff/pending`: the single release run of both revisions, and the estimator limitations (half-bin
-error, moved-bin fit, uneven spacing), with their figures. The reference model's choice of scratch region is coarser than the specified rule, which no port output
-shows, and the intake unit test fails on it with two seeds other than its default (intake specification, Reference
-model).
+Open, in `signoff/pending`: the single release run of both revisions, and the estimator limitations (half-bin error,
+moved-bin fit, uneven spacing), with their figures. The reference model's choice of scratch region is coarser than
+the specified rule, which no port output shows, and the intake unit test fails on it with two seeds other than its
+default (intake specification, Reference model).
 
 ## Targets and measured results
 
@@ -112,8 +114,9 @@ checks, and the sign-off command's early checks on the placed database. It print
 
 The build machine has 15 cores and 47 GiB and needs no swap. At `NUM_CORES` = 8, pinned in `flow/flow.mk` because
 the routed result repeats only at a fixed thread count, detailed routing is the largest stage (30.2 GB, 1 h 25 min in
-the release run of 1.0.2), the sign-off runs take 10.5 and 12.2 GB with their checks side by side, revision B's
-ECO routing rounds 13.1 GB, and every other stage stays under 4 GB.
+the release run of 1.0.2). The sign-off runs take 22.1 GB (revision A, `-j 6`) and 26.0 GB (revision B, `-j 8`)
+with their checks side by side, revision B's held routing rounds 9.1 GB and its spacing checks 4.7 GB, and every
+other stage stays under 4 GB. So detailed routing and a sign-off run must not run side by side.
 `scripts/memory_trace.py` runs a command and records the resident memory of its process tree, as the release run did.
 `build/` may be a link to a folder elsewhere. Tools needed, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, Yosys with its
