@@ -85,6 +85,10 @@ Runs
 
    Its recorded figures equal revision A's rows in ``runs/signoff.csv``.
 
+``make handoff-revb`` in run 3 wrote revision B's views while the run's records were still uncommitted in the
+checkout, so ``chest_source.txt`` said "with uncommitted changes". With those files restored, it was removed and
+written again by ``make handoff-revb``. It names commit 5dd250d and the database's SHA-256 ``2f44f168...``.
+
 .. list-table::
    :header-rows: 1
 
